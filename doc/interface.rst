@@ -9,8 +9,8 @@ receive-side canceller sends. Software sets it up over APB.
 
 This note says what is seen at the ports and registers of ``precoder_top`` and
 of ``precoder_partition``, fully enough to verify the block from it. The
-arithmetic of the partition is in the plan (:doc:`plan`, section "Partition
-arithmetic"), and the reference model in ``model/`` implements it bit for bit.
+arithmetic of the partition is in :doc:`arithmetic`, and the reference model in
+``model/`` implements it bit for bit.
 
 Ports of the top
 ----------------

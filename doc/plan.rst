@@ -1,0 +1,271 @@
+Precoder plan
+=============
+
+The precoder sits between the precoding datapath and the antennas of a 32T32R
+radio unit. Downlink sub-bands share the carrier with uplink, so our own
+transmit leakage reaches our receivers. For each sub-band we estimate the
+leakage covariance from snapshots that the receive-side canceller sends, find
+its dominant subspace with a short Lanczos run and a Ritz step, and remove that
+subspace from every precoder column of the sub-band. The column's norm is then
+restored with the gain capped at 4.
+
+The block is built in ASAP7 at 800 MHz as eight hardened partitions and a top.
+What is seen at the ports and registers is in :doc:`interface`, and the
+arithmetic of the partition in :doc:`arithmetic`.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - SRAMs
+   * - partition
+     - ``precoder_partition``
+     - ``u_partition_0`` .. ``u_partition_7``
+     - 26,000
+     - 5
+   * - top
+     - ``precoder_top``
+     - 
+     - 14,000 of its own
+     - none of its own
+
+Clocks are ``clk`` (core, 800 MHz) and ``pclk`` (APB, 100 MHz, asynchronous to
+``clk``). The partition has ``clk`` only. Modes are ``func`` and ``shift``. In
+``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz.
+
+Data flow
+---------
+
+* PRG ``p`` (0 to 31) belongs to partition ``p / 4``, which owns a sub-band of
+  four adjacent PRGs and one covariance for them.
+* Weight frames enter at the south edge, pass the ingress framing check and run
+  along the spine to the partition that owns their PRG. Projected frames come
+  back along the spine and leave at the south edge in the order in which the
+  weight frames completed at the port. An order queue of 32 PRG numbers selects
+  the partition whose frame goes next.
+* Snapshot frames enter at the west end of the spine and go to the partition
+  that ``tuser`` names. The window end follows them in band, so that it reaches
+  every partition behind every snapshot of its window.
+* APB registers live in ``pclk`` and cross to a register block in ``clk``.
+  Configuration reaches the partitions as static signals through the spine.
+
+Partition
+---------
+
+All four units of the partition use the shared complex MAC lanes, one unit at a
+time, under a small scheduler. ``LANES`` sets the number of lanes (1 to 3). The
+RTL builds at every value, and the value chosen at the first synthesis is the
+parameter's default.
+
+* MAC lanes. 18 x 18 bit complex multiply, pipelined, into a 40-bit complex
+  accumulator that closes in one cycle. Conjugation of either operand is done in
+  the partial-product sums, so the most negative operand never overflows.
+* Covariance accumulator. For each upper-triangle entry it adds ``conj(s_i)
+  s_j >> COV_SHIFT`` into the shadow bank with 32-bit saturation. The first
+  snapshot of a window writes without reading, which clears the bank. An upset
+  of the accumulator therefore lasts one window at most. This follows
+  Technique 1 of "Efficient Structures for the Implementation of Moving Average
+  Filters in the Presence of SEUs using System Knowledge" (Section II), applied
+  to a windowed sum in place of a recursive average. A window that ends with no
+  snapshot gives an empty subspace, without a run.
+* Lanczos engine. It starts on the new active bank after the swap. The start
+  vector is ``R u_0`` for a fixed dense vector ``u_0``, and on breakdown the run
+  restarts from ``R u_m`` orthogonalized against the basis, with a zero coupling
+  in the tridiagonal matrix. Each step computes ``w = R v_j`` and reorthogonalizes
+  it against every stored vector. At most ``LANCZOS_STEPS`` vectors (8) are kept
+  in the basis SRAM.
+* Ritz step. Cyclic Jacobi on the tridiagonal matrix keeps the Ritz vectors whose
+  Ritz values reach ``NULL_LEVEL`` times the largest and stores ``Q = S S^T``
+  (8 x 8 real, in flops). The projector then applies ``x' = x - V Q V^H x``, so
+  the start vector's direction and noise directions of the Krylov basis are not
+  removed.
+* Reciprocal square root. One pipelined unit (normalize, seed table, two Newton
+  steps) serves the Lanczos steps, the Jacobi rotations and the regularizer.
+* Projector and regularizer. ``x'`` is kept at 40 bits in the ``w`` register
+  file, and only the output stage rounds and wraps it to 16 bits, after the gain
+  ``g = min(sqrt(|x|^2 / |x'|^2), 4)``. The cap and the wrap are held in one
+  module (``prc_output_stage``), which the later ECO changes.
+* Scheduler. A pending run goes first and has the lanes to itself, because it
+  rewrites the single basis SRAM. A PRG whose projection has started finishes
+  with the old basis. Then the oldest complete weight frame is projected, and
+  then a waiting snapshot is accumulated.
+
+Partition memories
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+   * - ``u_cov_0``, ``u_cov_1``
+     - ``fakeram_256x128``
+     - covariance, active and shadow (layout in :doc:`arithmetic`)
+   * - ``u_wgt_0``, ``u_wgt_1``
+     - ``fakeram_256x128``
+     - weights, ping-pong per PRG, address ``{prg, layer, beat}``
+   * - ``u_basis``
+     - ``fakeram7_128x64``
+     - Lanczos vectors, 8 vectors of 16 words
+
+Every SRAM sits behind a wrapper (``sram_256x128``, ``sram_128x64``), which
+captures read data in the cycle after the read, because the macro's output is
+undefined after a cycle without ``ce_in``. The kit's model of
+``fakeram_256x128`` ORs write data into the stored word and ``fakeram7_128x64``
+has only a stub, so we simulate with our own models of both, in which a write
+replaces the word.
+
+Top
+---
+
+* Ingress. Port registers at the pins, a skid buffer on each stream, framing by
+  ``tlast`` with the drop rules of :doc:`interface`. The window end is inserted
+  into the snapshot stream at the next frame boundary after the slot boundary
+  that completes a window.
+* Distribution spine. Two broadcast buses (weights and snapshots) run east and
+  west along the spine through register slices with registered ready. At each
+  partition a drop register merges the two streams frame by frame onto the
+  partition's input link. Port register to the farthest partition's input
+  register is at most 5 cycles.
+* Egress. Each partition's output link runs through register slices to a
+  collection stage and an output register at the south pins, in the order of
+  the order queue.
+* Slot sequencer, APB slave with its crossing, register block and reset control.
+
+Work per slot
+-------------
+
+The reference workload per partition and slot, at ``LANES`` = 2, is 16
+snapshots, one Lanczos run with its Ritz step and 4 PRGs of 8 layers. The
+figures below are the plan's estimates. The bench measures the whole slot on
+all eight partitions at once (``FIGURE slot_cycles``), and the run records give
+the measured value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - work
+     - cycles, estimate
+   * - 16 snapshots, about 520 each
+     - 8,300
+   * - Lanczos run, 8 products of about 512 cycles with reorthogonalization
+     - 5,000
+   * - Ritz step, about 112 rotations
+     - 4,000
+   * - 4 PRGs of 8 layers, about 2,200 each
+     - 8,800
+   * - total, against a slot of 400,000
+     - 26,100
+
+Floorplan
+---------
+
+The partition is a rectangle at 52% starting utilization. Its SRAMs take
+5,980 um2 (four 16.72 x 84 um and one 16.72 x 21.6 um). The plan's logic
+estimate of 0.12 um2 a cell gives 3,120 um2, so the core is about
+(5,980 + 3,120) / 0.52 = 17,500 um2, or about 139 x 125 um. The first synthesis
+replaces the logic figure (see the run records).
+
+* SRAMs lie along the edge away from the spine. The covariance pair is in the
+  west half and the weight pair in the east half, each pair with its pin edges
+  (M4, west edge of an unmirrored macro) facing a shared logic channel of at
+  least 12 um. The basis SRAM is near the centre.
+* Macros are flush with the core edge or at least 14 um from it, because rows
+  shorter than that beside a macro get no taps.
+* Signal pins are on the edge that faces the spine, with ``clk`` at its centre.
+  Signals route up to M6. The grid has M1 and M2 rails and M5 and M6 straps, and
+  the supply pins are on M6.
+
+The top is about 602 x 296 um (2:1). Partitions 0 to 3 form the north row, west
+to east, placed R0, and 4 to 7 the south row, placed MX so that their pin edges
+face north. Four partitions and three channels of at most 12 um take
+4 x 139 + 3 x 12 = 592 um. Two rows and a spine of about 36 um take
+2 x 125 + 36 = 286 um. The spine holds all of the top's logic. Weight ports enter
+the south edge near the middle, snapshots the west end of the spine, APB the
+north edge, and ``clk`` the northeast corner. Signals route up to M7, and M8
+and M9 carry power down to the partitions' M6 pins.
+
+Clocking
+--------
+
+From the northeast pin a trunk runs down the east margin to the spine and along
+it to the die centre, then a balanced tree along the spine feeds the eight
+partition clock pins and the spine's register groups. Each partition has its
+own tree from its clock pin.
+
+Every sink of both levels is clocked within one window of 500 ps plus or minus
+50 ps, which keeps the insertion delay under the specification's 595 ps and the
+skew under 100 ps. The top tree therefore delays the spine's register groups by
+about the partitions' internal latency (about 200 ps). A top flop clocked at the
+partition pins' latency would be about 200 ps early against the partition flops
+and would fail hold into every drop register. SRAM clock pins are taken off the
+macro tree and driven from the register tree.
+
+Clock gates (the ``prc_icg`` wrapper) sit on the lanes, the Lanczos vector
+registers, the snapshot register and the spine slices, enabled by activity. The
+active reset is ORed into every enable, so that a gated flop with a synchronous
+reset is always clocked during reset. Their test enable is ``scan_en``.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through
+reset synchronizers at the top, which also pass assertion through clocked
+stages, so that every flop of a domain sees a reset change on the same edge.
+Every other flop uses a synchronous reset, because no ASAP7 scan flop has an
+asynchronous reset. The partitions get a registered, synchronous ``rst_n`` of
+the same pipeline depth.
+
+Each reset is also synchronized into the other clock's domain. Both ends of the
+APB handshake are held in reset while either reset is asserted, and the core end
+leaves reset only after the ``pclk`` end has cleared its request, so that no
+access is replayed or lost. The minimum reset length of 60 ns (6 ``pclk``
+periods) covers the synchronizers of both domains and the partition's reset
+pipeline.
+
+Power
+-----
+
+The specification's static drop is 3% per rail in all. We give each partition
+1.0% from its M6 pins and the top 2.0% from the bump sites to the partitions'
+pins, because the two drops add. SRAMs count 3.5 mW (256x128) and 1.2 mW
+(128x64).
+
+Scan
+----
+
+Each partition has 4 chains. Top chains 0 to 7 each pass through one chain of
+each of four partitions (chain ``c`` through chain ``c mod 4`` of the row
+``c / 4``) and a stretch of the spine, with a lockup latch where a chain enters
+a partition and where it leaves one. Chain 8 holds the ``pclk`` flops. Reset
+synchronizers stay out of the chains, and ``test_mode`` holds their outputs
+released.
+
+Timing budgets
+--------------
+
+The Lanczos step's norm and reciprocal square root gate the next
+matrix-vector product. This costs cycles, not clock period: the only one-cycle
+feedback loops are the 40-bit accumulators. The top's port budgets count from
+the mean clock arrival at the top's registers, so the tree's latency does not
+eat them. The port registers sit at the pins. The partition's budgets are
+derived in :doc:`budgets`.
+
+Flat timing of both levels with extracted parasitics at SS (setup) and FF
+(hold), with 5% OCV and 40/8 ps uncertainty, is the sign-off view of the
+boundary paths.
+
+ECO provision
+-------------
+
+The ECO (gain cap 2, saturation in place of wrap) touches only the regularizer's
+output stage in the partition. All its constants and rounding logic sit in
+``prc_output_stage``, and the floorplan keeps free area around it, so that the
+patch is a local cone change with outline, pins and SRAM placement unchanged.
