@@ -285,11 +285,14 @@ effect in the core exactly once. Accesses are carried out in the order in which
 they are issued, since APB allows one at a time.
 
 While the core is in reset, an access completes with ``apb_pslverr`` high,
-``apb_prdata`` 0 and no effect. The core counts as in reset from the fall of
-``rst_n`` to 4 ``pclk`` cycles after its rise. An access whose setup phase
-starts in the first ``pclk`` cycle after ``rst_n`` rises therefore completes with
-``apb_pslverr`` high, and one that starts 8 or more ``pclk`` cycles after the
-rise completes normally. Between those two, either outcome may be seen.
+``apb_prdata`` 0 and no effect. The core counts as in reset from 3 ``pclk``
+cycles after the fall of ``rst_n`` to 4 ``pclk`` cycles after its rise, because
+the fall reaches the APB side through a synchronizer. An access that completes
+within 3 ``pclk`` cycles of the fall may complete normally, and the reset then
+clears what it wrote. An access whose setup phase starts in the first ``pclk``
+cycle after ``rst_n`` rises completes with ``apb_pslverr`` high, and one that
+starts 8 or more ``pclk`` cycles after the rise completes normally. Between
+those two, either outcome may be seen.
 
 Where the bus and the core can meet on one register:
 
@@ -314,8 +317,10 @@ stretched inside the block, but is not supported.
   frames, snapshots, covariance sums and subspace, and the registers above take
   their reset values;
 * no stream port accepts a beat (``s_axis_*_tready`` low) and
-  ``m_axis_prj_tvalid`` is low from the first ``clk`` edge after ``rst_n`` falls
-  until 4 ``clk`` cycles after the core leaves reset;
+  ``m_axis_prj_tvalid`` is low from the third ``clk`` edge after ``rst_n``
+  falls until 4 ``clk`` cycles after the core leaves reset. The assertion
+  passes two synchronizer stages first, so a beat may still be taken on the
+  first two edges, and it belongs to a frame that the reset interrupts;
 * a weight frame interrupted at the port by the reset is not completed. The
   source must restart it from its first beat; beats before the next ``tlast``
   are taken as a frame of their own and dropped when malformed;

@@ -1,0 +1,29 @@
+include = "signoff/precoder_partition.limits.toml"
+design = "designs/precoder_partition.json"
+
+[files]
+synth = "build/flow/partition/results/asap7/precoder_partition/base/1_synth.v"
+odb = "build/flow/partition/results/asap7/precoder_partition/base/6_final.odb"
+gds = "build/flow/partition/results/asap7/precoder_partition/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/precoder_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/precoder_partition_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow's own scripts after synthesis"

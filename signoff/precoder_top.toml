@@ -1,0 +1,40 @@
+include = "signoff/precoder_top.limits.toml"
+design = "designs/precoder_top.json"
+patience = 4
+
+[files]
+synth = "build/flow/top/results/asap7/precoder_top/base/1_synth.v"
+odb = "build/flow/top/results/asap7/precoder_top/base/6_final.odb"
+gds = "build/flow/top/results/asap7/precoder_top/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/precoder_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/precoder_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are inserted by the flow's own scripts after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "asynchronous resets, captured and released through the reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb_*"]
+reason = "APB request and acknowledge toggles cross between pclk and clk through two-flop synchronizers"
