@@ -1,7 +1,7 @@
 ROOT     := $(abspath ../../..)
 OUT      := $(ROOT)/build/unit_top
-STANDIN  ?= $(OUT)/precoder_partition.v $(OUT)/icg_cell.v
-BLACKBOX ?= $(OUT)/partition_blackbox.v $(OUT)/icg_blackbox.v
+STANDIN  ?= standin_partition.v icg_cell.v
+BLACKBOX ?= partition_blackbox.v icg_blackbox.v
 RTL      := $(wildcard $(ROOT)/rtl/top/*.v) $(ROOT)/rtl/common/prc_icg.v \
             $(ROOT)/rtl/common/prc_sync.v $(ROOT)/rtl/common/prc_reset_sync.v
 SEED     ?= 0
@@ -9,13 +9,15 @@ SEED     ?= 0
 .PHONY: sim lint synth
 
 sim:
+	mkdir -p $(OUT)
 	iverilog -g2012 -Wall -Wno-timescale -o $(OUT)/tb_precoder_top.vvp -s tb_precoder_top tb_precoder_top.v $(RTL) $(STANDIN)
 	cd $(OUT) && vvp -n tb_precoder_top.vvp +seed=$(SEED) | tee sim.log
 	grep -q "^PASS" $(OUT)/sim.log
 
 # The stand-in and blackbox files are not part of the design, so only they are waived.
 lint:
-	printf '`verilator_config\nlint_off -file "*build/unit_top/*"\n' > $(OUT)/lint.vlt
+	mkdir -p $(OUT)
+	printf '`verilator_config\nlint_off -file "*blackbox.v"\n' > $(OUT)/lint.vlt
 	verilator --lint-only -Wall --top-module precoder_top $(OUT)/lint.vlt $(RTL) $(BLACKBOX)
 
 synth:

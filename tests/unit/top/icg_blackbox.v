@@ -1,0 +1,3 @@
+(* blackbox *)
+module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+endmodule

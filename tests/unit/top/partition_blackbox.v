@@ -1,0 +1,30 @@
+(* blackbox *)
+module precoder_partition (
+  input          clk,
+  input          rst_n,
+  input  [127:0] in_data,
+  input  [7:0]   in_user,
+  input          in_valid,
+  output         in_ready,
+  input          in_kind,
+  input          in_last,
+  input          in_drop,
+  output [127:0] out_data,
+  output [7:0]   out_user,
+  output         out_last,
+  output         out_valid,
+  input          out_ready,
+  input  [4:0]   cfg_cov_shift,
+  input  [3:0]   cfg_lanczos_steps,
+  input  [15:0]  cfg_breakdown_level,
+  input  [15:0]  cfg_null_level,
+  output [3:0]   status_vectors,
+  output [3:0]   status_rank,
+  output         status_busy,
+  output [15:0]  status_snapshots,
+  input          scan_en,
+  input          test_mode,
+  input  [3:0]   scan_in,
+  output [3:0]   scan_out
+);
+endmodule
