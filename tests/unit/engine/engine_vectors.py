@@ -1,5 +1,3 @@
-"""Vectors and checks for the engine unit benches, from the reference model."""
-
 import cmath
 import json
 import os

@@ -1,5 +1,4 @@
 #!/bin/sh
-# Engine unit benches: MAC lane and engine commands against the reference model.
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 OUT=${OUT:-$ROOT/build/unit_engine}
 LANES=${LANES:-2}
