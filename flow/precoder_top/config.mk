@@ -1,0 +1,80 @@
+export DESIGN_NAME = precoder_top
+export DESIGN_NICKNAME = precoder_top
+export PLATFORM = asap7
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_HOOKS := $(PROJECT_ROOT)/flow/precoder_top
+
+# DESIGN
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.v)) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.v))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/precoder_top_func.sdc
+export TOP_SDC = $(SDC_FILE)
+
+# PARTITION VIEWS
+# The partition is placed by its abstract. PARTITION_VIEWS names the folder that holds
+# precoder_partition.lef and the slow and fast Liberty views.
+PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/flow/views
+export PARTITION_LEF = $(PARTITION_VIEWS)/precoder_partition.lef
+export PARTITION_SLOW_LIB = $(PARTITION_VIEWS)/precoder_partition_slow.lib
+export PARTITION_FAST_LIB = $(PARTITION_VIEWS)/precoder_partition_fast.lib
+export ADDITIONAL_LEFS = $(PARTITION_LEF)
+export ADDITIONAL_LIBS = $(PARTITION_SLOW_LIB)
+
+# LIBRARIES AND CORNERS
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIB)
+
+# SYNTHESIS
+export ADDER_MAP_FILE =
+export SYNTH_HIERARCHICAL = 0
+
+# FLOORPLAN
+export PARTITION_CHANNEL = 12.0
+export SPINE_HEIGHT = 36.0
+export DIE_MARGIN = 5.0
+export PRE_FLOORPLAN_TCL = $(TOP_HOOKS)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_HOOKS)/partitions.tcl
+export MACRO_PLACE_HALO = 2.16 2.16
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export PDN_TCL = $(TOP_HOOKS)/pdn.tcl
+
+# PLACEMENT
+export IO_PLACER_V = M7
+export IO_PLACER_H = M6
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+export PRE_IO_PLACEMENT_TCL = $(TOP_HOOKS)/pins.tcl
+export PLACE_DENSITY = 0.55
+# The partitions leave only M7 over four fifths of the die, so the routability estimate sees
+# every long net as overflow there and inflates the spine's cells until placement stalls.
+export GPL_ROUTABILITY_DRIVEN = 0
+# Port registers drawn toward the south pins can land over a partition, farther from the
+# middle channel than the legalizer's default reach.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 600}
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_HOOKS)/place_report.tcl
+
+# CLOCK TREE
+# The chain length is the first guess for the partitions' internal latency. POST CTS trims
+# each column to measure.
+export PARTITION_CLOCK_LATENCY = 200
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_R
+export CLOCK_REPEATER_SPACING = 60
+export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
+export CLOCK_DELAY_STAGES = 6
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export PRE_CTS_TCL = $(TOP_HOOKS)/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_HOOKS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# REPORTS
+export PRE_FINAL_REPORT_TCL = $(TOP_HOOKS)/layer_rc.tcl
