@@ -2,6 +2,9 @@ include = "signoff/precoder_top.limits.toml"
 design = "designs/precoder_top.json"
 patience = 4
 
+[vars]
+views = "build/flow/views"
+
 [files]
 synth = "build/flow/top/results/asap7/precoder_top/base/1_synth.v"
 odb = "build/flow/top/results/asap7/precoder_top/base/6_final.odb"
@@ -14,6 +17,12 @@ model = ["rtl/models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "precoder_partition"
+lef = "$views/precoder_partition.lef"
+gds = "$views/precoder_partition.gds"
+lib = { slow = "$views/precoder_partition_slow.lib", fast = "$views/precoder_partition_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -1,0 +1,63 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 40 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
+
+# MODE
+# Shift mode holds scan shift and test mode on.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# CROSSINGS
+# clk and pclk are asynchronous and meet only in the APB handshake and the reset synchronizers.
+# Each crossing is bounded to one core period so that the handshake's latency holds, and has no hold check.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# RESETS
+# rst_n and presetn are asserted asynchronously and reach only the reset synchronizers' capture flops.
+# They are bounded to one core period from the pin, and have no hold check because release is synchronized inside.
+set reset_inputs [get_ports {rst_n presetn}]
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
+set_max_delay 1250 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+# Delays count from the mean clock arrival at the registers, so that the tree's latency does not eat them.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set bus [at_mean_arrival pclk]
+
+# Every port has 5 ns outside in shift mode.
+set weight_inputs [get_ports {s_axis_wgt_tdata[*] s_axis_wgt_tvalid s_axis_wgt_tlast s_axis_wgt_tuser[*] m_axis_prj_tready}]
+set weight_outputs [get_ports {s_axis_wgt_tready m_axis_prj_tdata[*] m_axis_prj_tvalid m_axis_prj_tlast m_axis_prj_tuser[*]}]
+set snapshot_inputs [get_ports {s_axis_snp_tdata[*] s_axis_snp_tvalid s_axis_snp_tlast s_axis_snp_tuser[*]}]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set core_inputs [concat $weight_inputs $snapshot_inputs $core_scan_inputs]
+set core_outputs [concat $weight_outputs [get_ports s_axis_snp_tready] $core_scan_outputs]
+set_input_delay {*}$core -max 5000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 5000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+set bus_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] scan_in[8]}]
+set bus_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[8]}]
+set_input_delay {*}$bus -max 5000 $bus_inputs
+set_input_delay {*}$bus -min 0 $bus_inputs
+set_output_delay {*}$bus -max 5000 $bus_outputs
+set_output_delay {*}$bus -min 0 $bus_outputs
