@@ -1,6 +1,6 @@
 // Precoder partition: input link, frame queue, scheduler, engine, memories and egress.
 module precoder_partition #(
-  parameter LANES = 2
+  parameter LANES = 1
 ) (
   input          clk,
   input          rst_n,
@@ -36,11 +36,17 @@ module precoder_partition #(
 );
 
   // RESET
-  // Test mode holds the internal reset released, so that scan capture does not clear the
-  // flops that it observes.
+  // The reset is registered at the pin like every other input, so the tree to all flops has a
+  // whole cycle. Test mode holds the internal reset released, so that scan capture does not
+  // clear the flops that it observes.
+  reg  rst_pin_n;
   wire rst_int_n;
 
-  assign rst_int_n = rst_n | test_mode;
+  always @(posedge clk) begin
+    rst_pin_n <= rst_n;
+  end
+
+  assign rst_int_n = rst_pin_n | test_mode;
 
   // CONFIGURATION PIN REGISTERS
   reg  [4:0] cov_shift_pin;
