@@ -183,9 +183,10 @@ replaces the logic figure (see the run records).
   Signals route up to M6. The grid has M1 and M2 rails and M5 and M6 straps, and
   the supply pins are on M6.
 
-The top is about 602 x 296 um (2:1). Partitions 0 to 3 form the north row, west
-to east, placed R0, and 4 to 7 the south row, placed MX so that their pin edges
-face north. Four partitions and three channels of at most 12 um take
+The top is about 602 x 296 um (2:1). The partition's signal pins are on the
+north edge of its unmirrored layout. Partitions 4 to 7 form the south row, west
+to east, placed R0, and 0 to 3 the north row, placed MX so that their pin edges
+face south. Both rows thus face the spine between them. Four partitions and three channels of at most 12 um take
 4 x 139 + 3 x 12 = 592 um. Two rows and a spine of about 36 um take
 2 x 125 + 36 = 286 um. The spine holds all of the top's logic. Weight ports enter
 the south edge near the middle, snapshots the west end of the spine, APB the

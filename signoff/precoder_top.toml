@@ -22,7 +22,7 @@ model = ["rtl/models/fakeram7_128x64.v"]
 name = "precoder_partition"
 lef = "$views/precoder_partition.lef"
 gds = "$views/precoder_partition.gds"
-lib = { slow = "$views/precoder_partition_slow.lib", fast = "$views/precoder_partition_fast.lib" }
+lib = { slow = "$views/precoder_partition_slow.lib", typical = "$views/precoder_partition_typical.lib", fast = "$views/precoder_partition_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -307,13 +307,13 @@ def empty_window():
 def window_swap():
     case = Case("window_swap", 15)
     model = case.model
-    window_start(case, 3000, 9000)
+    window_start(case, 3000, 16000)
     first = random_direction(case.rng)
     second = random_direction(case.rng)
     for count in range(4):
         case.snapshots(1, snapshot_frame(0, leakage_snapshot(case.rng, first, 0.4, 0.0)))
     model.slot_boundary(True)
-    model.write(SLOT_CYCLES, 9000)
+    model.write(SLOT_CYCLES, 16000)
     for count in range(2):
         case.snapshots(2, snapshot_frame(0, leakage_snapshot(case.rng, second, 0.4, 0.0)))
     case.weights(3, weight_frame(0, [random_column(case.rng) for _ in range(8)]), either=True)

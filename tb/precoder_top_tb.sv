@@ -763,13 +763,13 @@ module precoder_top_tb;
   endtask
 
   task automatic test_window_swap();
-    start_slots(3000, 9000);
-    slot_start[3] = slot_start[2] + 9000;
+    start_slots(3000, 16000);
+    slot_start[3] = slot_start[2] + 16000;
     snp_phase = 1;
     wait_sent(1, 1);
     check_first_beats(1, enable_early, boundary_early(1));
     wait_cycle(boundary_late(1));
-    apb_write(SLOT_CYCLES, 9000);
+    apb_write(SLOT_CYCLES, 16000);
     snp_phase = 2;
     wait_sent(1, 2);
 

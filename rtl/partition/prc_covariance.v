@@ -4,6 +4,7 @@ module prc_covariance #(
 ) (
   input                     clk,
   input                     rst_n,
+  input                     scan_en,
   input                     start,
   input                     first,
   input      [4:0]          shift,
@@ -31,7 +32,8 @@ module prc_covariance #(
 );
 
   // A word takes SLOT cycles: one read, one write and its products. One lane
-  // needs four cycles for the four products of a diagonal word.
+  // needs four cycles for the four products of a diagonal word, and two for
+  // the two pairs of any other word.
   localparam SLOT = (LANES == 1) ? 4 : 2;
   localparam SLOT_BITS = (LANES == 1) ? 2 : 1;
   localparam [SLOT_BITS-1:0] LAST_CYCLE = {SLOT_BITS{1'b1}};
@@ -53,8 +55,8 @@ module prc_covariance #(
   reg [4:0]           pair_j;
 
   wire issue_diagonal = (issue_word >= DIAGONAL_BASE);
-  wire early_cycle = (SLOT == 2) ? 1'b1 : !issue_cycle[SLOT_BITS-1];
-  wire issue_pair = issuing && !issue_diagonal && early_cycle;
+  wire issue_pair = issuing && !issue_diagonal;
+  wire [SLOT_BITS-1:0] word_cycles = (LANES == 1 && !issue_diagonal) ? 1 : LAST_CYCLE;
   wire [4:0] diagonal_base = {issue_word[2:0], 2'b00};
   wire last_issue = (issue_word == 8'd255) && (issue_cycle == LAST_CYCLE);
 
@@ -77,7 +79,8 @@ module prc_covariance #(
       shift_q <= shift;
     end else if (issuing) begin
       issue_cycle <= issue_cycle + 1'b1;
-      if (issue_cycle == LAST_CYCLE) begin
+      if (issue_cycle == word_cycles) begin
+        issue_cycle <= {SLOT_BITS{1'b0}};
         issue_word <= issue_word + 8'd1;
       end
       if (last_issue) begin
@@ -98,6 +101,9 @@ module prc_covariance #(
   always @(*) begin
     vec_index_x = pair_i;
     vec_index_y = pair_j;
+    if (LANES == 1) begin
+      vec_index_x = issuing ? pair_j : 5'd0;
+    end
     if (issue_diagonal) begin
       if (LANES == 1) begin
         vec_index_x = diagonal_base | {{(5-SLOT_BITS){1'b0}}, issue_cycle};
@@ -108,6 +114,24 @@ module prc_covariance #(
     end
   end
 
+  // ROW ELEMENT
+  // One lane has a single read port, which walks the column elements. The row
+  // element comes from a register: element 0 at the start, and each next row
+  // element is taken when the row before reads it as its first column.
+  reg [31:0] row_element;
+  reg [31:0] next_row_element;
+
+  always @(posedge clk) begin
+    if (start) begin
+      row_element <= vec_data_x;
+    end else if (issue_pair && pair_j == 5'd31) begin
+      row_element <= next_row_element;
+    end
+    if (issue_pair && pair_j == pair_i + 5'd1) begin
+      next_row_element <= vec_data_x;
+    end
+  end
+
   function [35:0] widen;
     input [31:0] element;
     begin
@@ -115,51 +139,49 @@ module prc_covariance #(
     end
   endfunction
 
-  integer l;
   always @(posedge clk) begin
     if (!rst_n) begin
       lane_valid <= {LANES{1'b0}};
       lane_op <= {2*LANES{1'b0}};
       lane_conj_a <= {LANES{1'b0}};
       lane_conj_b <= {LANES{1'b0}};
-      lane_a <= {36*LANES{1'b0}};
-      lane_b <= {36*LANES{1'b0}};
       lane_addend <= {80*LANES{1'b0}};
-      lane_tag <= {8*LANES{1'b0}};
     end else begin
       lane_valid <= {LANES{1'b0}};
       lane_op <= {2*LANES{1'b0}};
       lane_conj_a <= {LANES{1'b1}};
       lane_conj_b <= {LANES{1'b0}};
       lane_addend <= {80*LANES{1'b0}};
-      if (issue_pair) begin
+      if (issue_pair || (issuing && issue_diagonal)) begin
         lane_valid[0] <= 1'b1;
-        lane_a[35:0] <= widen(vec_data_x);
-        lane_b[35:0] <= widen(vec_data_y);
-        lane_tag[7:0] <= {7'd0, issue_cycle[0]};
       end
-      if (issuing && issue_diagonal) begin
-        lane_valid[0] <= 1'b1;
-        lane_a[35:0] <= widen(vec_data_x);
-        lane_b[35:0] <= widen(vec_data_x);
-        if (LANES == 1) begin
-          lane_tag[7:0] <= {{(8-SLOT_BITS){1'b0}}, issue_cycle};
-        end else begin
-          lane_tag[7:0] <= {6'd0, issue_cycle[0], 1'b0};
-          for (l = 1; l < 2 && l < LANES; l = l + 1) begin
-            lane_valid[l] <= 1'b1;
-            lane_a[36*l +: 36] <= widen(vec_data_y);
-            lane_b[36*l +: 36] <= widen(vec_data_y);
-            lane_tag[8*l +: 8] <= {6'd0, issue_cycle[0], 1'b1};
-          end
-        end
+      if (LANES > 1 && issuing && issue_diagonal) begin
+        lane_valid[SECOND] <= 1'b1;
       end
     end
   end
 
+  // Operands and tags matter only with a valid, so they load every cycle.
+  wire [1:0] cycle_2 = issue_cycle;
+  integer l;
+  always @(posedge clk) begin
+    lane_a[35:0] <= widen((LANES == 1 && !issue_diagonal) ? row_element : vec_data_x);
+    lane_b[35:0] <= widen(issue_diagonal ? vec_data_x : vec_data_y);
+    if (LANES == 1) begin
+      lane_tag[7:0] <= {6'd0, issue_diagonal ? cycle_2 : {1'b0, cycle_2[0]}};
+    end else begin
+      lane_tag[7:0] <= {6'd0, issue_diagonal ? {cycle_2[0], 1'b0} : {1'b0, cycle_2[0]}};
+    end
+    for (l = 1; l < LANES; l = l + 1) begin
+      lane_a[36*l +: 36] <= (l == 1) ? widen(vec_data_y) : 36'd0;
+      lane_b[36*l +: 36] <= (l == 1) ? widen(vec_data_y) : 36'd0;
+      lane_tag[8*l +: 8] <= (l == 1) ? {6'd0, issue_cycle[0], 1'b1} : 8'd0;
+    end
+  end
+
   // SHIFTED TERMS
-  reg [32:0] term_re [0:3];
-  reg [32:0] term_im [0:3];
+  wire [4*33-1:0] term_re;
+  wire [4*33-1:0] term_im;
 
   wire [39:0] result_re_0 = lane_out_result[39:0];
   wire [39:0] result_im_0 = lane_out_result[79:40];
@@ -172,24 +194,33 @@ module prc_covariance #(
   wire [1:0]  tag_0 = lane_out_tag[1:0];
   wire [1:0]  tag_1 = lane_out_tag[8*SECOND +: 2];
 
-  integer t;
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      for (t = 0; t < 4; t = t + 1) begin
-        term_re[t] <= 33'd0;
-        term_im[t] <= 33'd0;
+  // Terms are written before the merge that reads them, so they have no
+  // reset. Each term slot has its own clock gate.
+  genvar t;
+  generate
+    for (t = 0; t < 4; t = t + 1) begin : g_term
+      wire take_0 = lane_out_valid[0] && (tag_0 == t);
+      wire take_1 = (LANES > 1) && lane_out_valid[SECOND] && (tag_1 == t);
+      wire term_clk;
+      reg  [32:0] re_value;
+      reg  [32:0] im_value;
+
+      prc_icg u_gate (
+        .clk         (clk),
+        .enable      (take_0 | take_1 | ~rst_n),
+        .test_enable (scan_en),
+        .gclk        (term_clk)
+      );
+
+      always @(posedge term_clk) begin
+        re_value <= take_1 ? shifted_re_1[32:0] : shifted_re_0[32:0];
+        im_value <= take_1 ? shifted_im_1[32:0] : shifted_im_0[32:0];
       end
-    end else begin
-      if (lane_out_valid[0]) begin
-        term_re[tag_0] <= shifted_re_0[32:0];
-        term_im[tag_0] <= shifted_im_0[32:0];
-      end
-      if (LANES > 1 && lane_out_valid[SECOND]) begin
-        term_re[tag_1] <= shifted_re_1[32:0];
-        term_im[tag_1] <= shifted_im_1[32:0];
-      end
+
+      assign term_re[33*t +: 33] = re_value;
+      assign term_im[33*t +: 33] = im_value;
     end
-  end
+  endgenerate
 
   // WORD PIPELINE
   reg [DEPTH-1:0] stage_valid;
@@ -211,11 +242,20 @@ module prc_covariance #(
     end
   end
 
+  // With one lane the other words run on the two-cycle timing, so they merge
+  // and write two stages earlier than the diagonal words that follow them.
+  localparam PAIR_MERGE_STAGE = (LANES == 1) ? 5 : MERGE_STAGE;
+  localparam PAIR_WRITE_STAGE = (LANES == 1) ? 6 : WRITE_STAGE;
+
+  wire       merge_pair = stage_valid[PAIR_MERGE_STAGE] && (stage_word[PAIR_MERGE_STAGE] < DIAGONAL_BASE);
+  wire       merge_diagonal = stage_valid[MERGE_STAGE] && (stage_word[MERGE_STAGE] >= DIAGONAL_BASE);
+  wire       write_pair = stage_valid[PAIR_WRITE_STAGE] && (stage_word[PAIR_WRITE_STAGE] < DIAGONAL_BASE);
+  wire       write_diagonal = stage_valid[WRITE_STAGE] && (stage_word[WRITE_STAGE] >= DIAGONAL_BASE);
   wire       read_now = stage_valid[READ_STAGE] && !first_q;
-  wire       merge_now = stage_valid[MERGE_STAGE];
-  wire       write_now = stage_valid[WRITE_STAGE];
-  wire [7:0] merge_word = stage_word[MERGE_STAGE];
-  wire [7:0] write_word = stage_word[WRITE_STAGE];
+  wire       merge_now = merge_pair || merge_diagonal;
+  wire       write_now = write_pair || write_diagonal;
+  wire [7:0] merge_word = merge_pair ? stage_word[PAIR_MERGE_STAGE] : stage_word[MERGE_STAGE];
+  wire [7:0] write_word = write_pair ? stage_word[PAIR_WRITE_STAGE] : stage_word[WRITE_STAGE];
 
   // SATURATING MERGE
   wire [127:0] old_word = first_q ? 128'd0 : cov_rdata;
@@ -253,25 +293,30 @@ module prc_covariance #(
   reg [127:0] merged;
   always @(*) begin
     if (merge_word >= DIAGONAL_BASE) begin
-      merged[31:0] = saturate_diagonal(old_word[31:0], term_re[0]);
-      merged[63:32] = saturate_diagonal(old_word[63:32], term_re[1]);
-      merged[95:64] = saturate_diagonal(old_word[95:64], term_re[2]);
-      merged[127:96] = saturate_diagonal(old_word[127:96], term_re[3]);
+      merged[31:0] = saturate_diagonal(old_word[31:0], term_re[0 +: 33]);
+      merged[63:32] = saturate_diagonal(old_word[63:32], term_re[33 +: 33]);
+      merged[95:64] = saturate_diagonal(old_word[95:64], term_re[66 +: 33]);
+      merged[127:96] = saturate_diagonal(old_word[127:96], term_re[99 +: 33]);
     end else begin
-      merged[31:0] = saturate_sum(old_word[31:0], term_re[0]);
-      merged[63:32] = saturate_sum(old_word[63:32], term_im[0]);
-      merged[95:64] = saturate_sum(old_word[95:64], term_re[1]);
-      merged[127:96] = saturate_sum(old_word[127:96], term_im[1]);
+      merged[31:0] = saturate_sum(old_word[31:0], term_re[0 +: 33]);
+      merged[63:32] = saturate_sum(old_word[63:32], term_im[0 +: 33]);
+      merged[95:64] = saturate_sum(old_word[95:64], term_re[33 +: 33]);
+      merged[127:96] = saturate_sum(old_word[127:96], term_im[33 +: 33]);
     end
   end
 
   reg [127:0] write_data;
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      write_data <= 128'd0;
-    end else if (merge_now) begin
-      write_data <= merged;
-    end
+  wire        write_data_clk;
+
+  prc_icg u_write_data_gate (
+    .clk         (clk),
+    .enable      (merge_now | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (write_data_clk)
+  );
+
+  always @(posedge write_data_clk) begin
+    write_data <= rst_n ? merged : 128'd0;
   end
 
   assign cov_wdata = write_data;

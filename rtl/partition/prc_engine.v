@@ -384,7 +384,6 @@ module prc_engine #(
   wire [PORTS-1:0]    wf_wr_enable;
   wire [5*PORTS-1:0]  wf_wr_index;
   wire [80*PORTS-1:0] wf_wr_data;
-  wire                wfile_clk;
 
   // The projector shares port 0. Lane results of the Ritz step carry their own
   // tags, so Lanczos writes are taken only while the run owns the lanes.
@@ -402,18 +401,12 @@ module prc_engine #(
     end
   endgenerate
 
-  prc_icg u_wfile_gate (
-    .clk         (clk),
-    .enable      ((|wf_wr_enable) | ~rst_n),
-    .test_enable (scan_en),
-    .gclk        (wfile_clk)
-  );
-
   prc_wfile #(
     .PORTS (PORTS)
   ) u_wfile (
-    .clk       (wfile_clk),
+    .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .rd_index  (wf_rd_index),
     .rd_data   (wf_rd_data),
     .wr_enable (wf_wr_enable),
@@ -422,8 +415,6 @@ module prc_engine #(
   );
 
   // VECTOR REGISTERS
-  wire                lz_vec_load;
-  wire [1023:0]       lz_vec_load_data;
   wire [PORTS-1:0]    lz_vec_wr_enable;
   wire [5*PORTS-1:0]  lz_vec_wr_index;
   wire [32*PORTS-1:0] lz_vec_wr_data;
@@ -433,27 +424,19 @@ module prc_engine #(
   wire [4:0]          cv_vec_index_y;
   wire [31:0]         vec_data_x;
   wire [31:0]         vec_data_y;
-  wire                vector_clk;
 
   // The snapshot is copied at its command, so the shell may refill its register.
   wire snapshot_load = idle & cmd_snapshot;
-  wire vector_load = snapshot_load | lz_vec_load;
   wire covariance_owner = (owner == OWNER_COVARIANCE);
-
-  prc_icg u_vector_gate (
-    .clk         (clk),
-    .enable      (vector_load | (|lz_vec_wr_enable) | ~rst_n),
-    .test_enable (scan_en),
-    .gclk        (vector_clk)
-  );
 
   prc_vector_file #(
     .PORTS (PORTS)
   ) u_vector_file (
-    .clk        (vector_clk),
+    .clk        (clk),
     .rst_n      (rst_n),
-    .load       (vector_load),
-    .load_data  (snapshot_load ? snap_vector : lz_vec_load_data),
+    .scan_en    (scan_en),
+    .load       (snapshot_load),
+    .load_data  (snap_vector),
     .wr_enable  (lz_vec_wr_enable),
     .wr_index   (lz_vec_wr_index),
     .wr_data    (lz_vec_wr_data),
@@ -471,8 +454,8 @@ module prc_engine #(
   wire         lz_cov_ce;
   wire [7:0]   lz_cov_addr;
 
-  wire [127:0] shadow_rdata = active_bank ? cov0_rdata : cov1_rdata;
-  wire [127:0] active_rdata = active_bank ? cov1_rdata : cov0_rdata;
+  // The snapshot reads the shadow bank and the run the active one, never both at once.
+  wire [127:0] cov_rdata = (covariance_owner ^ active_bank) ? cov1_rdata : cov0_rdata;
 
   assign cov0_ce = active_bank ? cv_cov_ce : lz_cov_ce;
   assign cov0_we = active_bank ? cv_cov_we : 1'b0;
@@ -488,6 +471,7 @@ module prc_engine #(
   ) u_covariance (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .start           (covariance_start),
     .first           (first_q),
     .shift           (shift_q),
@@ -496,7 +480,7 @@ module prc_engine #(
     .cov_we          (cv_cov_we),
     .cov_addr        (cv_cov_addr),
     .cov_wdata       (cv_cov_wdata),
-    .cov_rdata       (shadow_rdata),
+    .cov_rdata       (cov_rdata),
     .vec_index_x     (cv_vec_index_x),
     .vec_data_x      (vec_data_x),
     .vec_index_y     (cv_vec_index_y),
@@ -528,6 +512,7 @@ module prc_engine #(
   ) u_lanczos (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .start           (lanczos_start),
     .steps           (steps_q),
     .breakdown_level (breakdown_q),
@@ -537,7 +522,7 @@ module prc_engine #(
     .beta            (beta),
     .cov_ce          (lz_cov_ce),
     .cov_addr        (lz_cov_addr),
-    .cov_rdata       (active_rdata),
+    .cov_rdata       (cov_rdata),
     .bs_ce           (lz_bs_ce),
     .bs_we           (lz_bs_we),
     .bs_addr         (lz_bs_addr),
@@ -548,8 +533,6 @@ module prc_engine #(
     .wf_wr_enable    (lz_wf_wr_enable),
     .wf_wr_index     (lz_wf_wr_index),
     .wf_wr_data      (lz_wf_wr_data),
-    .vec_load        (lz_vec_load),
-    .vec_load_data   (lz_vec_load_data),
     .vec_wr_enable   (lz_vec_wr_enable),
     .vec_wr_index    (lz_vec_wr_index),
     .vec_wr_data     (lz_vec_wr_data),
@@ -584,6 +567,7 @@ module prc_engine #(
   ) u_ritz (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .start           (ritz_start),
     .k               (vectors_q),
     .null_level      (null_q),
@@ -624,6 +608,7 @@ module prc_engine #(
   ) u_projector (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .start           (projector_start),
     .prg             (prg_q),
     .layers          (layers_q),

@@ -5,6 +5,7 @@ module prc_lanczos #(
 ) (
   input                     clk,
   input                     rst_n,
+  input                     scan_en,
   input                     start,
   input      [3:0]          steps,
   input      [15:0]         breakdown_level,
@@ -25,8 +26,6 @@ module prc_lanczos #(
   output reg [PORTS-1:0]    wf_wr_enable,
   output reg [5*PORTS-1:0]  wf_wr_index,
   output reg [80*PORTS-1:0] wf_wr_data,
-  output reg                vec_load,
-  output reg [1023:0]       vec_load_data,
   output reg [PORTS-1:0]    vec_wr_enable,
   output reg [5*PORTS-1:0]  vec_wr_index,
   output reg [32*PORTS-1:0] vec_wr_data,
@@ -179,7 +178,6 @@ module prc_lanczos #(
     end
   endfunction
 
-  integer n;
   integer l;
 
   // RUN STATE
@@ -188,11 +186,9 @@ module prc_lanczos #(
   reg        step_mode;        // 0 while making a start vector
   reg [3:0]  steps_q;
   reg [15:0] level_q;
-  reg [4:0]  rotate_re;
-  reg [4:0]  rotate_im;
+  reg [31:0] pattern_re;       // start bits, rotated by 7 for each start vector
+  reg [31:0] pattern_im;       // rotated by 13
   reg [2:0]  basis_index;
-  reg [47:0] alpha_q [0:7];
-  reg [47:0] beta_q [0:6];
 
   // Element passes: the basis SRAM is read at beat count, and operands are
   // taken two cycles later (beat count - 2) when the wrapper's data is valid.
@@ -227,17 +223,22 @@ module prc_lanczos #(
   endfunction
 
   // DIAGONAL MAXIMUM
-  reg [31:0] maximum_01;
-  reg [31:0] maximum_23;
-  reg [31:0] maximum_word;
   reg [31:0] diagonal_max;
   reg [3:0]  norm_shift;
   reg [16:0] reference;
 
-  wire [31:0] diagonal_0 = cov_rdata[31:0];
-  wire [31:0] diagonal_1 = cov_rdata[63:32];
-  wire [31:0] diagonal_2 = cov_rdata[95:64];
-  wire [31:0] diagonal_3 = cov_rdata[127:96];
+  // One diagonal entry a cycle: word n is read at count 4n and compared over
+  // the four cycles after its data arrive.
+  wire [1:0]  diagonal_quarter = count[1:0] - 2'd2;
+  reg  [31:0] diagonal_value;
+  always @(*) begin
+    case (diagonal_quarter)
+      2'd0: diagonal_value = cov_rdata[31:0];
+      2'd1: diagonal_value = cov_rdata[63:32];
+      2'd2: diagonal_value = cov_rdata[95:64];
+      default: diagonal_value = cov_rdata[127:96];
+    endcase
+  end
   wire [5:0]  diagonal_length = bit_length_40({8'd0, diagonal_max});
   wire [5:0]  diagonal_excess = diagonal_length - 6'd17;
   wire [31:0] reference_shifted = diagonal_max >> norm_shift;
@@ -284,14 +285,15 @@ module prc_lanczos #(
   reg [40:0] sum_im;
   reg [35:0] coefficient;
   reg [47:0] norm_squared;
-  reg [111:0] norm_scaled;
+  reg [63:0] norm_scaled;      // shifted by two bits a cycle, e times
+  reg        norm_overflow;
   reg        norm_zero;
   reg        breakdown;
   reg        root_ready;
   reg [16:0] root_y;
   reg [17:0] root_m18;
   reg [47:0] beta_value;
-  reg [6:0]  beta_amount;      // s - 18 + e
+  reg [6:0]  beta_amount;      // s - 18 + e, counted to zero by one-bit shifts
   reg [39:0] round_half;
   reg [4:0]  unit_shift;
 
@@ -333,27 +335,185 @@ module prc_lanczos #(
   wire [63:0] threshold_high = {30'd0, lane_out_result[73:40]};
   wire [63:0] threshold_sum = (threshold_high << 17) + threshold_low;
 
-  // START VECTOR
-  reg [31:0]   start_re_bits;
-  reg [31:0]   start_im_bits;
-  reg [1023:0] start_vector;
-  always @(*) begin
-    for (n = 0; n < 32; n = n + 1) begin
-      start_re_bits[n] = START_RE[n[4:0] + rotate_re];
-      start_im_bits[n] = START_IM[n[4:0] + rotate_im];
-      start_vector[32*n +: 16] = start_re_bits[n] ? 16'hc000 : 16'h4000;
-      start_vector[32*n + 16 +: 16] = start_im_bits[n] ? 16'hc000 : 16'h4000;
-    end
-  end
-
   // SEQUENCER
   // The next pass may start while the last updates drain: it reads element n
-  // a whole pass after the update of element n was issued.
+  // a whole pass after the update of element n was issued. Data registers are
+  // written before they are read and have no reset; the reset at the end of a
+  // block covers only its control state.
   wire update_last = (basis_index == vectors[2:0] - 3'd1);
   wire update_finish = update_last && step_mode && (vectors == steps_q);
   wire [3:0] vectors_next = vectors + 4'd1;
+  wire       check_end = root_ready && (count >= {3'd0, exponent} + 8'd2);
+  wire       beta_write = (phase == PHASE_BETA) && (count > 8'd4) && (beta_amount == 7'd0);
 
   always @(posedge clk) begin
+    done <= 1'b0;
+    count <= count + 8'd1;
+    case (phase)
+      PHASE_IDLE: begin
+        count <= 8'd0;
+        if (start) begin
+          phase <= PHASE_DIAGONAL;
+          vectors <= 4'd0;
+          step_mode <= 1'b0;
+          steps_q <= (steps == 4'd0) ? 4'd1 : ((steps > 4'd8) ? 4'd8 : steps);
+          level_q <= breakdown_level;
+          pattern_re <= START_RE;
+          pattern_im <= START_IM;
+          diagonal_max <= 32'd0;
+        end
+      end
+
+      PHASE_DIAGONAL: begin
+        if (count >= 8'd2 && count < 8'd34 && diagonal_value > diagonal_max) begin
+          diagonal_max <= diagonal_value;
+        end
+        if (count == 8'd34) begin
+          norm_shift <= (diagonal_length > 6'd17) ? diagonal_excess[3:0] : 4'd0;
+        end
+        if (count == 8'd35) begin
+          reference <= reference_shifted[16:0];
+          if (diagonal_max == 32'd0) begin
+            phase <= PHASE_FINISH;
+          end else begin
+            phase <= PHASE_THRESHOLD;
+            count <= 8'd0;
+          end
+        end
+      end
+
+      PHASE_THRESHOLD: begin
+        if (count == 8'd9) begin
+          phase <= PHASE_LOAD;
+          count <= 8'd0;
+        end
+      end
+
+      PHASE_LOAD: begin
+        if (count == BEATS) begin
+          pattern_re <= {pattern_re[6:0], pattern_re[31:7]};
+          pattern_im <= {pattern_im[12:0], pattern_im[31:13]};
+          phase <= PHASE_MATVEC;
+          drain <= 4'd0;
+          count <= 8'd0;
+        end else begin
+          pattern_re <= {pattern_re[PORTS-1:0], pattern_re[31:PORTS]};
+          pattern_im <= {pattern_im[PORTS-1:0], pattern_im[31:PORTS]};
+        end
+      end
+
+      PHASE_MATVEC: begin
+        if (generate_state == GENERATE_DONE) begin
+          drain <= drain + 4'd1;
+        end
+        if (drain == 4'd5) begin
+          phase <= PHASE_SCAN;
+          count <= 8'd0;
+        end
+      end
+
+      PHASE_SCAN: begin
+        if (count == BEATS + 2) begin
+          exponent <= (magnitude_length > 6'd14) ? magnitude_excess[4:0] : 5'd0;
+          phase <= PHASE_SHIFT;
+          count <= 8'd0;
+        end
+      end
+
+      PHASE_SHIFT: begin
+        if (count == BEATS + 3) begin
+          basis_index <= 3'd0;
+          count <= 8'd0;
+          phase <= (vectors == 4'd0) ? PHASE_NORM : PHASE_PROJECT;
+        end
+      end
+
+      PHASE_PROJECT: begin
+        if (count == BEATS + 6) begin
+          phase <= PHASE_UPDATE;
+          count <= 8'd0;
+        end
+      end
+
+      PHASE_UPDATE: begin
+        if (count == (update_finish ? BEATS + 7 : BEATS + 1)) begin
+          count <= 8'd0;
+          if (!update_last) begin
+            basis_index <= basis_index + 3'd1;
+            phase <= PHASE_PROJECT;
+          end else if (update_finish) begin
+            phase <= PHASE_FINISH;
+          end else begin
+            phase <= PHASE_NORM;
+          end
+        end
+      end
+
+      PHASE_NORM: begin
+        if (count == BEATS + 5) begin
+          phase <= PHASE_CHECK;
+          count <= 8'd0;
+        end
+      end
+
+      PHASE_CHECK: begin
+        if (count == 8'd0) begin
+          root_ready <= 1'b0;
+        end
+        if (count == {3'd0, exponent} + 8'd1) begin
+          breakdown <= norm_zero || (!norm_overflow && norm_scaled < threshold);
+        end
+        if (rs_out_valid && count != 8'd0) begin
+          root_ready <= 1'b1;
+          beta_amount <= {rs_s[5], rs_s} - 7'd18 + {2'd0, exponent};
+        end
+        if (check_end) begin
+          count <= 8'd0;
+          if (breakdown) begin
+            if (step_mode) begin
+              step_mode <= 1'b0;
+              phase <= PHASE_LOAD;
+            end else begin
+              phase <= PHASE_FINISH;
+            end
+          end else begin
+            phase <= step_mode ? PHASE_BETA : PHASE_UNIT;
+          end
+        end
+      end
+
+      PHASE_BETA: begin
+        if (count > 8'd4 && beta_amount[6]) begin
+          beta_amount <= beta_amount + 7'd1;
+        end else if (count > 8'd4 && beta_amount != 7'd0) begin
+          beta_amount <= beta_amount - 7'd1;
+        end
+        if (beta_write) begin
+          phase <= PHASE_UNIT;
+          count <= 8'd0;
+        end
+      end
+
+      PHASE_UNIT: begin
+        if (count == BEATS + 8) begin
+          vectors <= vectors_next;
+          step_mode <= 1'b1;
+          phase <= PHASE_MATVEC;
+          drain <= 4'd0;
+          count <= 8'd0;
+        end
+      end
+
+      PHASE_FINISH: begin
+        phase <= PHASE_IDLE;
+        done <= 1'b1;
+      end
+
+      default: begin
+        phase <= PHASE_IDLE;
+      end
+    endcase
+
     if (!rst_n) begin
       phase <= PHASE_IDLE;
       count <= 8'd0;
@@ -361,240 +521,11 @@ module prc_lanczos #(
       vectors <= 4'd0;
       step_mode <= 1'b0;
       steps_q <= 4'd1;
-      level_q <= 16'd0;
-      rotate_re <= 5'd0;
-      rotate_im <= 5'd0;
+      pattern_re <= START_RE;
+      pattern_im <= START_IM;
       basis_index <= 3'd0;
-      maximum_01 <= 32'd0;
-      maximum_23 <= 32'd0;
-      maximum_word <= 32'd0;
-      diagonal_max <= 32'd0;
-      norm_shift <= 4'd0;
-      reference <= 17'd0;
-      reference_squared <= 34'd0;
-      threshold <= 64'd0;
-      magnitude_or <= 40'd0;
-      exponent <= 5'd0;
-      sum_re <= 41'd0;
-      sum_im <= 41'd0;
-      coefficient <= 36'd0;
-      norm_squared <= 48'd0;
-      norm_scaled <= 112'd0;
-      norm_zero <= 1'b0;
-      breakdown <= 1'b0;
       root_ready <= 1'b0;
-      root_y <= 17'd0;
-      root_m18 <= 18'd0;
-      beta_value <= 48'd0;
-      beta_amount <= 7'd0;
-      round_half <= 40'd0;
-      unit_shift <= 5'd0;
       drain <= 4'd0;
-      for (n = 0; n < 8; n = n + 1) begin
-        alpha_q[n] <= 48'd0;
-      end
-      for (n = 0; n < 7; n = n + 1) begin
-        beta_q[n] <= 48'd0;
-      end
-    end else begin
-      done <= 1'b0;
-      count <= count + 8'd1;
-      case (phase)
-        PHASE_IDLE: begin
-          count <= 8'd0;
-          if (start) begin
-            phase <= PHASE_DIAGONAL;
-            vectors <= 4'd0;
-            step_mode <= 1'b0;
-            steps_q <= (steps == 4'd0) ? 4'd1 : ((steps > 4'd8) ? 4'd8 : steps);
-            level_q <= breakdown_level;
-            rotate_re <= 5'd0;
-            rotate_im <= 5'd0;
-            diagonal_max <= 32'd0;
-            for (n = 0; n < 8; n = n + 1) begin
-              alpha_q[n] <= 48'd0;
-            end
-            for (n = 0; n < 7; n = n + 1) begin
-              beta_q[n] <= 48'd0;
-            end
-          end
-        end
-
-        PHASE_DIAGONAL: begin
-          maximum_01 <= (diagonal_0 > diagonal_1) ? diagonal_0 : diagonal_1;
-          maximum_23 <= (diagonal_2 > diagonal_3) ? diagonal_2 : diagonal_3;
-          maximum_word <= (maximum_01 > maximum_23) ? maximum_01 : maximum_23;
-          if (count >= 8'd4 && count < 8'd12 && maximum_word > diagonal_max) begin
-            diagonal_max <= maximum_word;
-          end
-          if (count == 8'd12) begin
-            norm_shift <= (diagonal_length > 6'd17) ? diagonal_excess[3:0] : 4'd0;
-          end
-          if (count == 8'd13) begin
-            reference <= reference_shifted[16:0];
-            if (diagonal_max == 32'd0) begin
-              phase <= PHASE_FINISH;
-            end else begin
-              phase <= PHASE_THRESHOLD;
-              count <= 8'd0;
-            end
-          end
-        end
-
-        PHASE_THRESHOLD: begin
-          if (count == 8'd4) begin
-            reference_squared <= lane_out_result[33:0];
-          end
-          if (count == 8'd9) begin
-            threshold <= threshold_sum << 14;
-            phase <= PHASE_LOAD;
-          end
-        end
-
-        PHASE_LOAD: begin
-          rotate_re <= rotate_re + 5'd7;
-          rotate_im <= rotate_im + 5'd13;
-          phase <= PHASE_MATVEC;
-          drain <= 4'd0;
-          count <= 8'd0;
-        end
-
-        PHASE_MATVEC: begin
-          if (generate_state == GENERATE_DONE) begin
-            drain <= drain + 4'd1;
-          end
-          if (drain == 4'd5) begin
-            phase <= PHASE_SCAN;
-            count <= 8'd0;
-          end
-        end
-
-        PHASE_SCAN: begin
-          if (count == 8'd0) begin
-            magnitude_or <= 40'd0;
-          end else if (beat_active) begin
-            magnitude_or <= magnitude_or | beat_magnitude;
-          end
-          if (count == BEATS + 2) begin
-            exponent <= (magnitude_length > 6'd14) ? magnitude_excess[4:0] : 5'd0;
-            phase <= PHASE_SHIFT;
-            count <= 8'd0;
-          end
-        end
-
-        PHASE_SHIFT: begin
-          if (count == BEATS + 3) begin
-            basis_index <= 3'd0;
-            count <= 8'd0;
-            phase <= (vectors == 4'd0) ? PHASE_NORM : PHASE_PROJECT;
-          end
-        end
-
-        PHASE_PROJECT: begin
-          if (count == BEATS + 5) begin
-            sum_re <= lane_sum_re;
-            sum_im <= lane_sum_im;
-          end
-          if (count == BEATS + 6) begin
-            coefficient <= {clamp_18({{6{coefficient_im_wide[25]}}, coefficient_im_wide}),
-                            clamp_18({{6{coefficient_re_wide[25]}}, coefficient_re_wide})};
-            phase <= PHASE_UPDATE;
-            count <= 8'd0;
-          end
-        end
-
-        PHASE_UPDATE: begin
-          if (count == 8'd0 && step_mode && basis_index == vectors[2:0] - 3'd1) begin
-            alpha_q[basis_index] <= {{30{coefficient[17]}}, coefficient[17:0]} << exponent;
-          end
-          if (count == (update_finish ? BEATS + 7 : BEATS + 1)) begin
-            count <= 8'd0;
-            if (!update_last) begin
-              basis_index <= basis_index + 3'd1;
-              phase <= PHASE_PROJECT;
-            end else if (update_finish) begin
-              phase <= PHASE_FINISH;
-            end else begin
-              phase <= PHASE_NORM;
-            end
-          end
-        end
-
-        PHASE_NORM: begin
-          if (count == BEATS + 5) begin
-            norm_squared <= {7'd0, lane_sum_re};
-            phase <= PHASE_CHECK;
-            count <= 8'd0;
-          end
-        end
-
-        PHASE_CHECK: begin
-          if (count == 8'd0) begin
-            norm_scaled <= {64'd0, norm_squared} << {exponent, 1'b0};
-            norm_zero <= (norm_squared == 48'd0);
-            root_ready <= 1'b0;
-          end
-          if (count == 8'd1) begin
-            breakdown <= norm_zero || (norm_scaled[111:64] == 48'd0 && norm_scaled[63:0] < threshold);
-          end
-          if (rs_out_valid && count != 8'd0) begin
-            root_ready <= 1'b1;
-            root_y <= rs_y;
-            root_m18 <= rs_m18;
-            beta_amount <= {rs_s[5], rs_s} - 7'd18 + {2'd0, exponent};
-            round_half <= 40'd1 << (6'd16 + rs_s);
-            unit_shift <= 5'd17 + rs_s[4:0];
-          end
-          if (root_ready && count >= 8'd2) begin
-            count <= 8'd0;
-            if (breakdown) begin
-              if (step_mode) begin
-                beta_q[vectors[2:0] - 3'd1] <= 48'd0;
-                step_mode <= 1'b0;
-                phase <= PHASE_LOAD;
-              end else begin
-                phase <= PHASE_FINISH;
-              end
-            end else begin
-              phase <= step_mode ? PHASE_BETA : PHASE_UNIT;
-            end
-          end
-        end
-
-        PHASE_BETA: begin
-          if (count == 8'd4) begin
-            if (beta_amount[6]) begin
-              beta_value <= {12'd0, lane_out_result[35:0]} >> (7'd0 - beta_amount);
-            end else begin
-              beta_value <= {12'd0, lane_out_result[35:0]} << beta_amount;
-            end
-          end
-          if (count == 8'd5) begin
-            beta_q[vectors[2:0] - 3'd1] <= beta_value;
-            phase <= PHASE_UNIT;
-            count <= 8'd0;
-          end
-        end
-
-        PHASE_UNIT: begin
-          if (count == BEATS + 8) begin
-            vectors <= vectors_next;
-            step_mode <= 1'b1;
-            phase <= PHASE_MATVEC;
-            drain <= 4'd0;
-            count <= 8'd0;
-          end
-        end
-
-        PHASE_FINISH: begin
-          phase <= PHASE_IDLE;
-          done <= 1'b1;
-        end
-
-        default: begin
-          phase <= PHASE_IDLE;
-        end
-      endcase
     end
   end
 
@@ -672,48 +603,41 @@ module prc_lanczos #(
   // ITEM PIPELINE TO THE OPERAND STAGE
   integer s;
   always @(posedge clk) begin
+    item_valid[0] <= generate_item;
+    item_diagonal[0] <= (generate_state == GENERATE_DIAGONAL);
+    item_column[0] <= (generate_state == GENERATE_COLUMNS);
+    if (generate_state == GENERATE_DIAGONAL) begin
+      item_select[0] <= (PORTS == 2) ? {1'b0, generate_count[0]} : generate_count[1:0];
+      item_i[0] <= (PORTS == 2) ? {generate_count[3:0], 1'b0} : generate_count;
+      item_j[0] <= (PORTS == 2) ? {generate_count[3:0], 1'b1} : generate_count;
+      item_first[0] <= 1'b1;
+      item_last[0] <= 1'b1;
+    end else if (generate_state == GENERATE_COLUMNS) begin
+      item_select[0] <= {1'b0, generate_pair[0]};
+      item_i[0] <= generate_i;
+      item_j[0] <= generate_j;
+      item_first[0] <= (generate_i == 5'd0);
+      item_last[0] <= (generate_i == generate_j - 5'd1);
+    end else begin
+      item_select[0] <= {1'b0, generate_pair[0]};
+      item_i[0] <= generate_i;
+      item_j[0] <= generate_j;
+      item_first[0] <= (generate_j == generate_i + 5'd1);
+      item_last[0] <= pair_row_end;
+    end
+    item_valid[1] <= item_valid[0];
+    item_diagonal[1] <= item_diagonal[0];
+    item_column[1] <= item_column[0];
+    item_select[1] <= item_select[0];
+    item_i[1] <= item_i[0];
+    item_j[1] <= item_j[0];
+    item_first[1] <= item_first[0];
+    item_last[1] <= item_last[0];
+
     if (!rst_n) begin
       for (s = 0; s < 2; s = s + 1) begin
         item_valid[s] <= 1'b0;
-        item_diagonal[s] <= 1'b0;
-        item_column[s] <= 1'b0;
-        item_select[s] <= 2'd0;
-        item_i[s] <= 5'd0;
-        item_j[s] <= 5'd0;
-        item_first[s] <= 1'b0;
-        item_last[s] <= 1'b0;
       end
-    end else begin
-      item_valid[0] <= generate_item;
-      item_diagonal[0] <= (generate_state == GENERATE_DIAGONAL);
-      item_column[0] <= (generate_state == GENERATE_COLUMNS);
-      if (generate_state == GENERATE_DIAGONAL) begin
-        item_select[0] <= (PORTS == 2) ? {1'b0, generate_count[0]} : generate_count[1:0];
-        item_i[0] <= (PORTS == 2) ? {generate_count[3:0], 1'b0} : generate_count;
-        item_j[0] <= (PORTS == 2) ? {generate_count[3:0], 1'b1} : generate_count;
-        item_first[0] <= 1'b1;
-        item_last[0] <= 1'b1;
-      end else if (generate_state == GENERATE_COLUMNS) begin
-        item_select[0] <= {1'b0, generate_pair[0]};
-        item_i[0] <= generate_i;
-        item_j[0] <= generate_j;
-        item_first[0] <= (generate_i == 5'd0);
-        item_last[0] <= (generate_i == generate_j - 5'd1);
-      end else begin
-        item_select[0] <= {1'b0, generate_pair[0]};
-        item_i[0] <= generate_i;
-        item_j[0] <= generate_j;
-        item_first[0] <= (generate_j == generate_i + 5'd1);
-        item_last[0] <= pair_row_end;
-      end
-      item_valid[1] <= item_valid[0];
-      item_diagonal[1] <= item_diagonal[0];
-      item_column[1] <= item_column[0];
-      item_select[1] <= item_select[0];
-      item_i[1] <= item_i[0];
-      item_j[1] <= item_j[0];
-      item_first[1] <= item_first[0];
-      item_last[1] <= item_last[0];
     end
   end
 
@@ -725,20 +649,21 @@ module prc_lanczos #(
   wire [4:0]  operand_j = item_j[1];
   wire        operand_first = item_first[1];
   wire        operand_last = item_last[1];
-  wire [63:0] operand_pair = operand_select[0] ? cov_rdata[127:64] : cov_rdata[63:0];
+  // Diagonal entries are never negative, so they share the normalization of
+  // the off-diagonal entries: one lane takes them from either half of a pair.
+  wire        operand_half = (PORTS == 1 && operand_diagonal) ? operand_select[1] : operand_select[0];
+  wire [63:0] operand_pair = operand_half ? cov_rdata[127:64] : cov_rdata[63:0];
   wire [35:0] operand_entry = normalize_entry(operand_pair, norm_shift);
-  wire [31:0] diagonal_entry_0 = (PORTS == 2) ? cov_rdata[64*operand_select[0] +: 32] : cov_rdata[32*operand_select +: 32];
-  wire [31:0] diagonal_entry_1 = cov_rdata[64*operand_select[0] + 32 +: 32];
-  wire [17:0] diagonal_r_0 = clamp_18(diagonal_entry_0 >> norm_shift);
-  wire [17:0] diagonal_r_1 = clamp_18(diagonal_entry_1 >> norm_shift);
+  wire [17:0] diagonal_r_0 = (PORTS == 1 && operand_select[0]) ? operand_entry[35:18] : operand_entry[17:0];
+  wire [17:0] diagonal_r_1 = operand_entry[35:18];
 
   // COVARIANCE PORT
   always @(*) begin
     cov_ce = 1'b0;
     cov_addr = 8'd0;
-    if (phase == PHASE_DIAGONAL && count < 8'd8) begin
+    if (phase == PHASE_DIAGONAL && count < 8'd32 && count[1:0] == 2'd0) begin
       cov_ce = 1'b1;
-      cov_addr = 8'd248 + count[7:0];
+      cov_addr = 8'd248 + {5'd0, count[4:2]};
     end
     if (generate_item) begin
       cov_ce = 1'b1;
@@ -784,7 +709,7 @@ module prc_lanczos #(
   end
 
   always @(*) begin
-    vec_index_x = operand_i;
+    vec_index_x = (PORTS == 1 && !operand_column) ? operand_j : operand_i;
     vec_index_y = operand_j;
     for (l = 0; l < PORTS; l = l + 1) begin
       wf_rd_index[5*l +: 5] = beat_element[l];
@@ -817,192 +742,332 @@ module prc_lanczos #(
     end
   end
 
+  // The start vector goes in through the write ports, PORTS elements a cycle,
+  // while the pattern turns so that its next bits are at the bottom.
+  wire loading = (phase == PHASE_LOAD) && (count < BEATS);
+
   always @(*) begin
-    vec_load = (phase == PHASE_LOAD);
-    vec_load_data = start_vector;
     for (l = 0; l < PORTS; l = l + 1) begin
       vec_wr_enable[l] = unit_valid_2[l];
       vec_wr_index[5*l +: 5] = unit_index_2[5*l +: 5];
       vec_wr_data[32*l +: 32] = unit_value_2[32*l +: 32];
+      if (loading) begin
+        vec_wr_enable[l] = 1'b1;
+        vec_wr_index[5*l +: 5] = (PORTS == 2) ? {count[3:0], l[0]} : count[4:0];
+        vec_wr_data[32*l +: 16] = pattern_re[l] ? 16'hc000 : 16'h4000;
+        vec_wr_data[32*l + 16 +: 16] = pattern_im[l] ? 16'hc000 : 16'h4000;
+      end
     end
+  end
+
+  // GATED RESULT REGISTERS
+  // Results taken once a pass have a clock gate each instead of a hold
+  // multiplexer.
+  wire take_square = (phase == PHASE_THRESHOLD) && (count == 8'd4);
+  wire take_threshold = (phase == PHASE_THRESHOLD) && (count == 8'd9);
+  wire take_sum = (phase == PHASE_PROJECT) && (count == BEATS + 5);
+  wire take_coefficient = (phase == PHASE_PROJECT) && (count == BEATS + 6);
+  wire take_norm = (phase == PHASE_NORM) && (count == BEATS + 5);
+  wire take_root = (phase == PHASE_CHECK) && rs_out_valid && (count != 8'd0);
+  wire square_clk;
+  wire threshold_clk;
+  wire sum_clk;
+  wire coefficient_clk;
+  wire norm_clk;
+  wire root_clk;
+
+  prc_icg u_square_gate (
+    .clk         (clk),
+    .enable      (take_square | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (square_clk)
+  );
+
+  prc_icg u_threshold_gate (
+    .clk         (clk),
+    .enable      (take_threshold | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (threshold_clk)
+  );
+
+  prc_icg u_sum_gate (
+    .clk         (clk),
+    .enable      (take_sum | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (sum_clk)
+  );
+
+  prc_icg u_coefficient_gate (
+    .clk         (clk),
+    .enable      (take_coefficient | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (coefficient_clk)
+  );
+
+  prc_icg u_norm_gate (
+    .clk         (clk),
+    .enable      (take_norm | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (norm_clk)
+  );
+
+  prc_icg u_root_gate (
+    .clk         (clk),
+    .enable      (take_root | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (root_clk)
+  );
+
+  wire take_magnitude = (phase == PHASE_SCAN) && ((count == 8'd0) || beat_active);
+  wire take_scaled = (phase == PHASE_CHECK) && (count <= {3'd0, exponent});
+  wire take_beta = (phase == PHASE_BETA) && ((count == 8'd4) || (count > 8'd4 && beta_amount != 7'd0));
+  wire magnitude_clk;
+  wire scaled_clk;
+  wire beta_clk;
+
+  prc_icg u_magnitude_gate (
+    .clk         (clk),
+    .enable      (take_magnitude | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (magnitude_clk)
+  );
+
+  prc_icg u_scaled_gate (
+    .clk         (clk),
+    .enable      (take_scaled | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (scaled_clk)
+  );
+
+  prc_icg u_beta_gate (
+    .clk         (clk),
+    .enable      (take_beta | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (beta_clk)
+  );
+
+  always @(posedge magnitude_clk) begin
+    magnitude_or <= (count == 8'd0) ? 40'd0 : (magnitude_or | beat_magnitude);
+  end
+
+  // The squared norm moves up two bits a cycle, e times, for the breakdown test.
+  always @(posedge scaled_clk) begin
+    if (count == 8'd0) begin
+      norm_scaled <= {16'd0, norm_squared};
+      norm_overflow <= 1'b0;
+      norm_zero <= (norm_squared == 48'd0);
+    end else begin
+      norm_scaled <= norm_scaled << 2;
+      norm_overflow <= norm_overflow | (|norm_scaled[63:62]);
+    end
+  end
+
+  // Beta moves one bit a cycle until its amount is zero.
+  always @(posedge beta_clk) begin
+    if (count == 8'd4) begin
+      beta_value <= {12'd0, lane_out_result[35:0]};
+    end else if (beta_amount[6]) begin
+      beta_value <= beta_value >> 1;
+    end else begin
+      beta_value <= beta_value << 1;
+    end
+  end
+
+  always @(posedge square_clk) begin
+    reference_squared <= lane_out_result[33:0];
+  end
+
+  always @(posedge threshold_clk) begin
+    threshold <= threshold_sum << 14;
+  end
+
+  always @(posedge sum_clk) begin
+    sum_re <= lane_sum_re;
+    sum_im <= lane_sum_im;
+  end
+
+  always @(posedge coefficient_clk) begin
+    coefficient <= {clamp_18({{6{coefficient_im_wide[25]}}, coefficient_im_wide}),
+                    clamp_18({{6{coefficient_re_wide[25]}}, coefficient_re_wide})};
+  end
+
+  // The squared norm drives the rsqrt input, so it is cleared in reset.
+  always @(posedge norm_clk) begin
+    norm_squared <= rst_n ? {7'd0, lane_sum_re} : 48'd0;
+  end
+
+  always @(posedge root_clk) begin
+    root_y <= rs_y;
+    root_m18 <= rs_m18;
+    round_half <= 40'd1 << (6'd16 + rs_s);
+    unit_shift <= 5'd17 + rs_s[4:0];
   end
 
   // NORMALIZE SHIFT PIPELINE
   always @(posedge clk) begin
+    for (l = 0; l < PORTS; l = l + 1) begin
+      shift_pending[l] <= (phase == PHASE_SHIFT) && beat_active;
+      shift_index[5*l +: 5] <= beat_element[l];
+      shift_value[80*l +: 80] <= wf_rd_data[80*l +: 80];
+    end
+
     if (!rst_n) begin
       shift_pending <= {PORTS{1'b0}};
-      shift_index <= {5*PORTS{1'b0}};
-      shift_value <= {80*PORTS{1'b0}};
-    end else begin
-      for (l = 0; l < PORTS; l = l + 1) begin
-        shift_pending[l] <= (phase == PHASE_SHIFT) && beat_active;
-        shift_index[5*l +: 5] <= beat_element[l];
-        shift_value[80*l +: 80] <= wf_rd_data[80*l +: 80];
-      end
     end
   end
 
   // UNIT VECTOR OUTPUT PIPELINE
   always @(posedge clk) begin
+    for (l = 0; l < PORTS; l = l + 1) begin
+      unit_valid_1[l] <= (phase == PHASE_UNIT) && lane_out_valid[l];
+      unit_index_1[5*l +: 5] <= lane_out_tag[8*l +: 5];
+      unit_value_1[80*l +: 40] <= $signed(lane_out_result[80*l +: 40]) >>> unit_shift;
+      unit_value_1[80*l + 40 +: 40] <= $signed(lane_out_result[80*l + 40 +: 40]) >>> unit_shift;
+      unit_valid_2[l] <= unit_valid_1[l];
+      unit_index_2[5*l +: 5] <= unit_index_1[5*l +: 5];
+      unit_value_2[32*l +: 16] <= clamp_symmetric_16(unit_value_1[80*l +: 40]);
+      unit_value_2[32*l + 16 +: 16] <= clamp_symmetric_16(unit_value_1[80*l + 40 +: 40]);
+    end
+    if (PORTS == 1 && unit_valid_2[0] && !unit_index_2[0]) begin
+      unit_even <= unit_value_2[31:0];
+    end
+
     if (!rst_n) begin
       unit_valid_1 <= {PORTS{1'b0}};
-      unit_index_1 <= {5*PORTS{1'b0}};
-      unit_value_1 <= {80*PORTS{1'b0}};
       unit_valid_2 <= {PORTS{1'b0}};
-      unit_index_2 <= {5*PORTS{1'b0}};
-      unit_value_2 <= {32*PORTS{1'b0}};
-      unit_even <= 32'd0;
-    end else begin
-      for (l = 0; l < PORTS; l = l + 1) begin
-        unit_valid_1[l] <= (phase == PHASE_UNIT) && lane_out_valid[l];
-        unit_index_1[5*l +: 5] <= lane_out_tag[8*l +: 5];
-        unit_value_1[80*l +: 40] <= $signed(lane_out_result[80*l +: 40]) >>> unit_shift;
-        unit_value_1[80*l + 40 +: 40] <= $signed(lane_out_result[80*l + 40 +: 40]) >>> unit_shift;
-        unit_valid_2[l] <= unit_valid_1[l];
-        unit_index_2[5*l +: 5] <= unit_index_1[5*l +: 5];
-        unit_value_2[32*l +: 16] <= clamp_symmetric_16(unit_value_1[80*l +: 40]);
-        unit_value_2[32*l + 16 +: 16] <= clamp_symmetric_16(unit_value_1[80*l + 40 +: 40]);
-      end
-      if (PORTS == 1 && unit_valid_2[0] && !unit_index_2[0]) begin
-        unit_even <= unit_value_2[31:0];
-      end
     end
   end
 
   // LANE OPERANDS
   always @(posedge clk) begin
+    lane_valid <= {LANES{1'b0}};
+    lane_conj_b <= {LANES{1'b0}};
+    case (phase)
+      PHASE_THRESHOLD: begin
+        if (count == 8'd0) begin
+          lane_valid[0] <= 1'b1;
+          lane_op[1:0] <= OP_PRODUCT;
+          lane_conj_a[0] <= 1'b0;
+          lane_a[35:0] <= {18'd0, 1'b0, reference};
+          lane_b[35:0] <= {18'd0, 1'b0, reference};
+          lane_tag[7:0] <= 8'd0;
+        end
+        if (count == 8'd5) begin
+          lane_valid[0] <= 1'b1;
+          lane_op[1:0] <= OP_PRODUCT;
+          lane_conj_a[0] <= 1'b0;
+          lane_a[35:0] <= {18'd0, 2'd0, level_q};
+          lane_b[35:0] <= {1'b0, reference_squared[33:17], 1'b0, reference_squared[16:0]};
+          lane_tag[7:0] <= 8'd0;
+        end
+      end
+
+      PHASE_MATVEC: begin
+        if (operand_valid && operand_diagonal) begin
+          for (l = 0; l < PORTS; l = l + 1) begin
+            lane_valid[l] <= 1'b1;
+            lane_op[2*l +: 2] <= OP_PRODUCT;
+            lane_conj_a[l] <= 1'b0;
+            lane_a[36*l +: 36] <= {18'd0, (l == 0) ? diagonal_r_0 : diagonal_r_1};
+            lane_b[36*l +: 36] <= widen((l == 0) ? vec_data_x : vec_data_y);
+            lane_tag[8*l +: 8] <= TAG_WRITE | {3'd0, (l == 0) ? operand_i : operand_j};
+          end
+        end
+        if (operand_valid && !operand_diagonal) begin
+          lane_valid[0] <= 1'b1;
+          lane_op[1:0] <= operand_first ? OP_ADDEND : OP_ACCUMULATE;
+          lane_conj_a[0] <= operand_column;
+          lane_a[35:0] <= operand_entry;
+          lane_b[35:0] <= widen(operand_column ? vec_data_x : vec_data_y);
+          lane_addend[79:0] <= wf_rd_data[79:0];
+          lane_tag[7:0] <= (operand_last ? TAG_WRITE : 8'd0) | {3'd0, operand_column ? operand_j : operand_i};
+          if (PORTS == 2) begin
+            lane_valid[PORTS-1] <= 1'b1;
+            lane_op[2*(PORTS-1) +: 2] <= OP_ADDEND;
+            lane_conj_a[PORTS-1] <= 1'b1;
+            lane_a[36*(PORTS-1) +: 36] <= operand_entry;
+            lane_b[36*(PORTS-1) +: 36] <= widen(vec_data_x);
+            lane_addend[80*(PORTS-1) +: 80] <= wf_rd_data[80*(PORTS-1) +: 80];
+            lane_tag[8*(PORTS-1) +: 8] <= TAG_WRITE | {3'd0, operand_j};
+          end
+        end
+      end
+
+      PHASE_PROJECT: begin
+        if (beat_active) begin
+          for (l = 0; l < PORTS; l = l + 1) begin
+            lane_valid[l] <= 1'b1;
+            lane_op[2*l +: 2] <= (beat == 5'd0) ? OP_PRODUCT : OP_ACCUMULATE;
+            lane_conj_a[l] <= 1'b1;
+            lane_a[36*l +: 36] <= widen(basis_element(bs_rdata, beat[0], l));
+            lane_b[36*l +: 36] <= low_parts(wf_rd_data[80*l +: 18], wf_rd_data[80*l + 40 +: 18]);
+            lane_tag[8*l +: 8] <= 8'd0;
+          end
+        end
+      end
+
+      PHASE_UPDATE: begin
+        if (beat_active) begin
+          for (l = 0; l < PORTS; l = l + 1) begin
+            lane_valid[l] <= 1'b1;
+            lane_op[2*l +: 2] <= OP_ADDEND;
+            lane_conj_a[l] <= 1'b0;
+            lane_a[36*l +: 36] <= coefficient;
+            lane_b[36*l +: 36] <= widen_negated(basis_element(bs_rdata, beat[0], l));
+            lane_addend[80*l +: 80] <= {wf_rd_data[80*l + 40 +: 25], 15'h7fff, wf_rd_data[80*l +: 25], 15'h7fff};
+            lane_tag[8*l +: 8] <= TAG_WRITE | TAG_SCALE | {3'd0, beat_element[l]};
+          end
+        end
+      end
+
+      PHASE_NORM: begin
+        if (beat_active) begin
+          for (l = 0; l < PORTS; l = l + 1) begin
+            lane_valid[l] <= 1'b1;
+            lane_op[2*l +: 2] <= (beat == 5'd0) ? OP_PRODUCT : OP_ACCUMULATE;
+            lane_conj_a[l] <= 1'b1;
+            lane_a[36*l +: 36] <= low_parts(wf_rd_data[80*l +: 18], wf_rd_data[80*l + 40 +: 18]);
+            lane_b[36*l +: 36] <= low_parts(wf_rd_data[80*l +: 18], wf_rd_data[80*l + 40 +: 18]);
+            lane_tag[8*l +: 8] <= 8'd0;
+          end
+        end
+      end
+
+      PHASE_BETA: begin
+        if (count == 8'd0) begin
+          lane_valid[0] <= 1'b1;
+          lane_op[1:0] <= OP_ADDEND;
+          lane_conj_a[0] <= 1'b0;
+          lane_a[35:0] <= {18'd0, 1'b0, root_y};
+          lane_b[35:0] <= {18'd0, 1'b0, root_m18[16:0]};
+          lane_addend[79:0] <= {40'd0, root_m18[17] ? {6'd0, root_y, 17'd0} : 40'd0};
+          lane_tag[7:0] <= 8'd0;
+        end
+      end
+
+      PHASE_UNIT: begin
+        if (beat_active) begin
+          for (l = 0; l < PORTS; l = l + 1) begin
+            lane_valid[l] <= 1'b1;
+            lane_op[2*l +: 2] <= OP_ADDEND;
+            lane_conj_a[l] <= 1'b0;
+            lane_a[36*l +: 36] <= low_parts(wf_rd_data[80*l +: 18], wf_rd_data[80*l + 40 +: 18]);
+            lane_b[36*l +: 36] <= {18'd0, 1'b0, root_y};
+            lane_addend[80*l +: 80] <= {round_half, round_half};
+            lane_tag[8*l +: 8] <= {3'd0, beat_element[l]};
+          end
+        end
+      end
+
+      default: begin
+      end
+    endcase
+
     if (!rst_n) begin
       lane_valid <= {LANES{1'b0}};
       lane_op <= {2*LANES{1'b0}};
       lane_conj_a <= {LANES{1'b0}};
       lane_conj_b <= {LANES{1'b0}};
-      lane_a <= {36*LANES{1'b0}};
-      lane_b <= {36*LANES{1'b0}};
-      lane_addend <= {80*LANES{1'b0}};
-      lane_tag <= {8*LANES{1'b0}};
-    end else begin
-      lane_valid <= {LANES{1'b0}};
-      lane_conj_b <= {LANES{1'b0}};
-      case (phase)
-        PHASE_THRESHOLD: begin
-          if (count == 8'd0) begin
-            lane_valid[0] <= 1'b1;
-            lane_op[1:0] <= OP_PRODUCT;
-            lane_conj_a[0] <= 1'b0;
-            lane_a[35:0] <= {18'd0, 1'b0, reference};
-            lane_b[35:0] <= {18'd0, 1'b0, reference};
-            lane_tag[7:0] <= 8'd0;
-          end
-          if (count == 8'd5) begin
-            lane_valid[0] <= 1'b1;
-            lane_op[1:0] <= OP_PRODUCT;
-            lane_conj_a[0] <= 1'b0;
-            lane_a[35:0] <= {18'd0, 2'd0, level_q};
-            lane_b[35:0] <= {1'b0, reference_squared[33:17], 1'b0, reference_squared[16:0]};
-            lane_tag[7:0] <= 8'd0;
-          end
-        end
-
-        PHASE_MATVEC: begin
-          if (operand_valid && operand_diagonal) begin
-            for (l = 0; l < PORTS; l = l + 1) begin
-              lane_valid[l] <= 1'b1;
-              lane_op[2*l +: 2] <= OP_PRODUCT;
-              lane_conj_a[l] <= 1'b0;
-              lane_a[36*l +: 36] <= {18'd0, (l == 0) ? diagonal_r_0 : diagonal_r_1};
-              lane_b[36*l +: 36] <= widen((l == 0) ? vec_data_x : vec_data_y);
-              lane_tag[8*l +: 8] <= TAG_WRITE | {3'd0, (l == 0) ? operand_i : operand_j};
-            end
-          end
-          if (operand_valid && !operand_diagonal) begin
-            lane_valid[0] <= 1'b1;
-            lane_op[1:0] <= operand_first ? OP_ADDEND : OP_ACCUMULATE;
-            lane_conj_a[0] <= operand_column;
-            lane_a[35:0] <= operand_entry;
-            lane_b[35:0] <= widen(operand_column ? vec_data_x : vec_data_y);
-            lane_addend[79:0] <= wf_rd_data[79:0];
-            lane_tag[7:0] <= (operand_last ? TAG_WRITE : 8'd0) | {3'd0, operand_column ? operand_j : operand_i};
-            if (PORTS == 2) begin
-              lane_valid[PORTS-1] <= 1'b1;
-              lane_op[2*(PORTS-1) +: 2] <= OP_ADDEND;
-              lane_conj_a[PORTS-1] <= 1'b1;
-              lane_a[36*(PORTS-1) +: 36] <= operand_entry;
-              lane_b[36*(PORTS-1) +: 36] <= widen(vec_data_x);
-              lane_addend[80*(PORTS-1) +: 80] <= wf_rd_data[80*(PORTS-1) +: 80];
-              lane_tag[8*(PORTS-1) +: 8] <= TAG_WRITE | {3'd0, operand_j};
-            end
-          end
-        end
-
-        PHASE_PROJECT: begin
-          if (beat_active) begin
-            for (l = 0; l < PORTS; l = l + 1) begin
-              lane_valid[l] <= 1'b1;
-              lane_op[2*l +: 2] <= (beat == 5'd0) ? OP_PRODUCT : OP_ACCUMULATE;
-              lane_conj_a[l] <= 1'b1;
-              lane_a[36*l +: 36] <= widen(basis_element(bs_rdata, beat[0], l));
-              lane_b[36*l +: 36] <= low_parts(wf_rd_data[80*l +: 18], wf_rd_data[80*l + 40 +: 18]);
-              lane_tag[8*l +: 8] <= 8'd0;
-            end
-          end
-        end
-
-        PHASE_UPDATE: begin
-          if (beat_active) begin
-            for (l = 0; l < PORTS; l = l + 1) begin
-              lane_valid[l] <= 1'b1;
-              lane_op[2*l +: 2] <= OP_ADDEND;
-              lane_conj_a[l] <= 1'b0;
-              lane_a[36*l +: 36] <= coefficient;
-              lane_b[36*l +: 36] <= widen_negated(basis_element(bs_rdata, beat[0], l));
-              lane_addend[80*l +: 80] <= {wf_rd_data[80*l + 40 +: 25], 15'h7fff, wf_rd_data[80*l +: 25], 15'h7fff};
-              lane_tag[8*l +: 8] <= TAG_WRITE | TAG_SCALE | {3'd0, beat_element[l]};
-            end
-          end
-        end
-
-        PHASE_NORM: begin
-          if (beat_active) begin
-            for (l = 0; l < PORTS; l = l + 1) begin
-              lane_valid[l] <= 1'b1;
-              lane_op[2*l +: 2] <= (beat == 5'd0) ? OP_PRODUCT : OP_ACCUMULATE;
-              lane_conj_a[l] <= 1'b1;
-              lane_a[36*l +: 36] <= low_parts(wf_rd_data[80*l +: 18], wf_rd_data[80*l + 40 +: 18]);
-              lane_b[36*l +: 36] <= low_parts(wf_rd_data[80*l +: 18], wf_rd_data[80*l + 40 +: 18]);
-              lane_tag[8*l +: 8] <= 8'd0;
-            end
-          end
-        end
-
-        PHASE_BETA: begin
-          if (count == 8'd0) begin
-            lane_valid[0] <= 1'b1;
-            lane_op[1:0] <= OP_ADDEND;
-            lane_conj_a[0] <= 1'b0;
-            lane_a[35:0] <= {18'd0, 1'b0, root_y};
-            lane_b[35:0] <= {18'd0, 1'b0, root_m18[16:0]};
-            lane_addend[79:0] <= {40'd0, root_m18[17] ? {6'd0, root_y, 17'd0} : 40'd0};
-            lane_tag[7:0] <= 8'd0;
-          end
-        end
-
-        PHASE_UNIT: begin
-          if (beat_active) begin
-            for (l = 0; l < PORTS; l = l + 1) begin
-              lane_valid[l] <= 1'b1;
-              lane_op[2*l +: 2] <= OP_ADDEND;
-              lane_conj_a[l] <= 1'b0;
-              lane_a[36*l +: 36] <= low_parts(wf_rd_data[80*l +: 18], wf_rd_data[80*l + 40 +: 18]);
-              lane_b[36*l +: 36] <= {18'd0, 1'b0, root_y};
-              lane_addend[80*l +: 80] <= {round_half, round_half};
-              lane_tag[8*l +: 8] <= {3'd0, beat_element[l]};
-            end
-          end
-        end
-
-        default: begin
-        end
-      endcase
     end
   end
 
@@ -1012,14 +1077,53 @@ module prc_lanczos #(
     rs_x = norm_squared;
   end
 
-  // COEFFICIENTS OUT
+  // COEFFICIENTS
+  // Each coefficient has its own clock gate on one shared write value, which
+  // is zero in reset and at the start of a run.
+  wire        coefficient_clear = (phase == PHASE_IDLE) && start;
+  wire        alpha_write = (phase == PHASE_UPDATE) && (count == 8'd0) && step_mode && update_last;
+  wire        beta_zero = (phase == PHASE_CHECK) && check_end && breakdown && step_mode;
+  wire [2:0]  beta_slot = vectors[2:0] - 3'd1;
+  wire [47:0] alpha_value = {{30{coefficient[17]}}, coefficient[17:0]} << exponent;
+  wire [47:0] alpha_data = (alpha_write && rst_n) ? alpha_value : 48'd0;
+  wire [47:0] beta_data = (beta_write && rst_n) ? beta_value : 48'd0;
+
   genvar g;
   generate
     for (g = 0; g < 8; g = g + 1) begin : g_alpha
-      assign alpha[48*g +: 48] = alpha_q[g];
+      reg  [47:0] value;
+      wire        alpha_clk;
+
+      prc_icg u_gate (
+        .clk         (clk),
+        .enable      (coefficient_clear | (alpha_write && basis_index == g) | ~rst_n),
+        .test_enable (scan_en),
+        .gclk        (alpha_clk)
+      );
+
+      always @(posedge alpha_clk) begin
+        value <= alpha_data;
+      end
+
+      assign alpha[48*g +: 48] = value;
     end
+
     for (g = 0; g < 7; g = g + 1) begin : g_beta
-      assign beta[48*g +: 48] = beta_q[g];
+      reg  [47:0] value;
+      wire        beta_clk;
+
+      prc_icg u_gate (
+        .clk         (clk),
+        .enable      (coefficient_clear | ((beta_write || beta_zero) && beta_slot == g) | ~rst_n),
+        .test_enable (scan_en),
+        .gclk        (beta_clk)
+      );
+
+      always @(posedge beta_clk) begin
+        value <= beta_data;
+      end
+
+      assign beta[48*g +: 48] = value;
     end
   endgenerate
 

@@ -22,29 +22,157 @@ module prc_mac_lane (
   localparam OP_SUBTRACT   = 2'd2;
   localparam OP_ADDEND     = 2'd3;
 
-  // OPERANDS
-  wire signed [17:0] a_re = in_a[17:0];
-  wire signed [17:0] a_im = in_a[35:18];
-  wire signed [9:0]  b_re_low = {1'b0, in_b[8:0]};
-  wire signed [8:0]  b_re_high = in_b[17:9];
-  wire signed [9:0]  b_im_low = {1'b0, in_b[26:18]};
-  wire signed [8:0]  b_im_high = in_b[35:27];
+  // Radix-4 Booth rows of both products of a part, the sign extension of each
+  // row replaced by an inverted sign bit and one constant for all rows.
+  localparam [39:0] ROW_BIAS = 40'd0 - (40'd87381 << 19);
 
-  // STAGE 1: HALF PRODUCTS
-  reg               valid_1;
-  reg        [1:0]  op_1;
-  reg               conj_a_1;
-  reg               conj_b_1;
-  reg        [79:0] addend_1;
-  reg        [7:0]  tag_1;
-  reg signed [27:0] rr_low;   // a_re * b_re
-  reg signed [26:0] rr_high;
-  reg signed [27:0] ii_low;   // a_im * b_im
-  reg signed [26:0] ii_high;
-  reg signed [27:0] ri_low;   // a_re * b_im
-  reg signed [26:0] ri_high;
-  reg signed [27:0] ir_low;   // a_im * b_re
-  reg signed [26:0] ir_high;
+  // BOOTH ROWS
+  function [39:0] booth_row;
+    input [17:0] multiplicand;
+    input [2:0]  digit;
+    input        negate;
+    reg          one;
+    reg          two;
+    reg          minus;
+    reg   [18:0] magnitude;
+    reg   [18:0] row;
+    begin
+      one = digit[1] ^ digit[0];
+      two = (digit[2] & ~digit[1] & ~digit[0]) | (~digit[2] & digit[1] & digit[0]);
+      minus = digit[2] ^ negate;
+      magnitude = one ? {multiplicand[17], multiplicand} : (two ? {multiplicand, 1'b0} : 19'd0);
+      row = magnitude ^ {19{minus}};
+      booth_row = {20'd0, ~row[18], row[17:0]};
+    end
+  endfunction
+
+  function [2:0] booth_digit;
+    input [17:0] multiplier;
+    input integer k;
+    begin
+      if (k == 0) begin
+        booth_digit = {multiplier[1:0], 1'b0};
+      end else begin
+        booth_digit = multiplier[2*k-1 +: 3];
+      end
+    end
+  endfunction
+
+  function booth_minus;
+    input [17:0] multiplier;
+    input integer k;
+    input        negate;
+    reg   [2:0]  digit;
+    begin
+      digit = booth_digit(multiplier, k);
+      booth_minus = digit[2] ^ negate;
+    end
+  endfunction
+
+  // Rows of x * y (negated by negate_x) and of u * v (negated by negate_u). The
+  // one of a negated row goes into the free low bits of the next row.
+  function [19*40-1:0] part_rows;
+    input [17:0] x;
+    input [17:0] y;
+    input        negate_x;
+    input [17:0] u;
+    input [17:0] v;
+    input        negate_u;
+    integer      k;
+    reg   [39:0] row;
+    reg          last_x;
+    reg          last_u;
+    begin
+      for (k = 0; k < 9; k = k + 1) begin
+        row = booth_row(x, booth_digit(y, k), negate_x) << (2 * k);
+        if (k > 0) begin
+          row[2*k-2] = booth_minus(y, k - 1, negate_x);
+        end
+        part_rows[40*k +: 40] = row;
+        row = booth_row(u, booth_digit(v, k), negate_u) << (2 * k);
+        if (k > 0) begin
+          row[2*k-2] = booth_minus(v, k - 1, negate_u);
+        end
+        part_rows[40*(k+9) +: 40] = row;
+      end
+      last_x = booth_minus(y, 8, negate_x);
+      last_u = booth_minus(v, 8, negate_u);
+      row = ROW_BIAS;
+      row[16] = last_x ^ last_u;
+      row[17] = last_x & last_u;
+      part_rows[40*18 +: 40] = row;
+    end
+  endfunction
+
+  // CARRY-SAVE REDUCTION
+  // One level of full adders over groups of three rows; rows left over pass.
+  function [19*40-1:0] compress;
+    input [19*40-1:0] rows;
+    input integer     count;
+    integer           g;
+    integer           r;
+    reg   [39:0]      x;
+    reg   [39:0]      y;
+    reg   [39:0]      z;
+    begin
+      compress = {19*40{1'b0}};
+      for (g = 0; g < count / 3; g = g + 1) begin
+        x = rows[40*(3*g) +: 40];
+        y = rows[40*(3*g+1) +: 40];
+        z = rows[40*(3*g+2) +: 40];
+        compress[40*(2*g) +: 40] = x ^ y ^ z;
+        compress[40*(2*g+1) +: 40] = ((x & y) | (x & z) | (y & z)) << 1;
+      end
+      for (r = 0; r < count % 3; r = r + 1) begin
+        compress[40*(2*(count/3)+r) +: 40] = rows[40*(3*(count/3)+r) +: 40];
+      end
+    end
+  endfunction
+
+  function [3*40-1:0] reduce;
+    input [19*40-1:0] rows;
+    reg   [19*40-1:0] level_1;
+    reg   [19*40-1:0] level_2;
+    reg   [19*40-1:0] level_3;
+    reg   [19*40-1:0] level_4;
+    reg   [19*40-1:0] level_5;
+    begin
+      level_1 = compress(rows, 19);
+      level_2 = compress(level_1, 13);
+      level_3 = compress(level_2, 9);
+      level_4 = compress(level_3, 6);
+      level_5 = compress(level_4, 4);
+      reduce = level_5[3*40-1:0];
+    end
+  endfunction
+
+  // OPERANDS
+  // Conjugation and subtraction only flip the sign of whole products, which
+  // the Booth digits take, so an operand of -2^17 is never negated.
+  wire [17:0] a_re = in_a[17:0];
+  wire [17:0] a_im = in_a[35:18];
+  wire [17:0] b_re = in_b[17:0];
+  wire [17:0] b_im = in_b[35:18];
+
+  wire negate = (in_op == OP_SUBTRACT);
+  wire negate_rr = negate;
+  wire negate_ii = ~(negate ^ in_conj_a ^ in_conj_b);
+  wire negate_ri = negate ^ in_conj_b;
+  wire negate_ir = negate ^ in_conj_a;
+
+  wire [3*40-1:0] re_rows = reduce(part_rows(a_re, b_re, negate_rr, a_im, b_im, negate_ii));
+  wire [3*40-1:0] im_rows = reduce(part_rows(a_re, b_im, negate_ri, a_im, b_re, negate_ir));
+
+  // STAGE 1: CARRY-SAVE PRODUCT
+  // The lane clock runs only around valid operations, and the data stages
+  // load on every edge of it: only the valids qualify them.
+  reg            valid_1;
+  reg            hold_1;       // accumulate or subtract
+  reg            add_1;        // addend
+  reg [79:0]     addend_1;
+  reg [7:0]      tag_1;
+  reg [3*40-1:0] re_rows_1;
+  reg [3*40-1:0] im_rows_1;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -55,64 +183,35 @@ module prc_mac_lane (
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      op_1 <= 2'd0;
-      conj_a_1 <= 1'b0;
-      conj_b_1 <= 1'b0;
-      addend_1 <= 80'd0;
-      tag_1 <= 8'd0;
-      rr_low <= 28'sd0;
-      rr_high <= 27'sd0;
-      ii_low <= 28'sd0;
-      ii_high <= 27'sd0;
-      ri_low <= 28'sd0;
-      ri_high <= 27'sd0;
-      ir_low <= 28'sd0;
-      ir_high <= 27'sd0;
-    end else if (in_valid) begin
-      op_1 <= in_op;
-      conj_a_1 <= in_conj_a;
-      conj_b_1 <= in_conj_b;
-      addend_1 <= in_addend;
-      tag_1 <= in_tag;
-      rr_low <= a_re * b_re_low;
-      rr_high <= a_re * b_re_high;
-      ii_low <= a_im * b_im_low;
-      ii_high <= a_im * b_im_high;
-      ri_low <= a_re * b_im_low;
-      ri_high <= a_re * b_im_high;
-      ir_low <= a_im * b_re_low;
-      ir_high <= a_im * b_re_high;
-    end
+    hold_1 <= (in_op == OP_ACCUMULATE) || (in_op == OP_SUBTRACT);
+    add_1 <= (in_op == OP_ADDEND);
+    addend_1 <= in_addend;
+    tag_1 <= in_tag;
+    re_rows_1 <= re_rows;
+    im_rows_1 <= im_rows;
   end
 
-  // STAGE 2: SIGNED SUM OF PARTIAL PRODUCTS
-  // Conjugation and subtraction only flip the sign of whole products, so an
-  // operand of -2^17 is never negated. A negated half product is inverted and
-  // its one added in the constant, so each part is a single four-operand sum.
-  wire negate = (op_1 == OP_SUBTRACT);
-  wire negate_rr = negate;
-  wire negate_ii = ~(negate ^ conj_a_1 ^ conj_b_1);
-  wire negate_ri = negate ^ conj_b_1;
-  wire negate_ir = negate ^ conj_a_1;
+  // STAGE 2: PRODUCT
+  function [39:0] sum_rows;
+    input [3*40-1:0] rows;
+    reg   [39:0]     x;
+    reg   [39:0]     y;
+    reg   [39:0]     z;
+    begin
+      x = rows[39:0];
+      y = rows[79:40];
+      z = rows[119:80];
+      sum_rows = (x ^ y ^ z) + (((x & y) | (x & z) | (y & z)) << 1);
+    end
+  endfunction
 
-  wire [37:0] rr_high_term = {{2{rr_high[26]}}, rr_high, 9'd0} ^ {38{negate_rr}};
-  wire [37:0] rr_low_term = {{10{rr_low[27]}}, rr_low} ^ {38{negate_rr}};
-  wire [37:0] ii_high_term = {{2{ii_high[26]}}, ii_high, 9'd0} ^ {38{negate_ii}};
-  wire [37:0] ii_low_term = {{10{ii_low[27]}}, ii_low} ^ {38{negate_ii}};
-  wire [37:0] ri_high_term = {{2{ri_high[26]}}, ri_high, 9'd0} ^ {38{negate_ri}};
-  wire [37:0] ri_low_term = {{10{ri_low[27]}}, ri_low} ^ {38{negate_ri}};
-  wire [37:0] ir_high_term = {{2{ir_high[26]}}, ir_high, 9'd0} ^ {38{negate_ir}};
-  wire [37:0] ir_low_term = {{10{ir_low[27]}}, ir_low} ^ {38{negate_ir}};
-  wire [37:0] re_correction = {36'd0, negate_rr, 1'b0} + {36'd0, negate_ii, 1'b0};
-  wire [37:0] im_correction = {36'd0, negate_ri, 1'b0} + {36'd0, negate_ir, 1'b0};
-
-  reg               valid_2;
-  reg        [1:0]  op_2;
-  reg        [79:0] addend_2;
-  reg        [7:0]  tag_2;
-  reg        [37:0] product_re;
-  reg        [37:0] product_im;
+  reg        valid_2;
+  reg        hold_2;
+  reg        add_2;
+  reg [79:0] addend_2;
+  reg [7:0]  tag_2;
+  reg [39:0] product_re;
+  reg [39:0] product_im;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -123,48 +222,20 @@ module prc_mac_lane (
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      op_2 <= 2'd0;
-      addend_2 <= 80'd0;
-      tag_2 <= 8'd0;
-      product_re <= 38'd0;
-      product_im <= 38'd0;
-    end else if (valid_1) begin
-      op_2 <= op_1;
-      addend_2 <= addend_1;
-      tag_2 <= tag_1;
-      product_re <= rr_high_term + rr_low_term + ii_high_term + ii_low_term + re_correction;
-      product_im <= ri_high_term + ri_low_term + ir_high_term + ir_low_term + im_correction;
-    end
+    hold_2 <= hold_1;
+    add_2 <= add_1;
+    addend_2 <= addend_1;
+    tag_2 <= tag_1;
+    product_re <= sum_rows(re_rows_1);
+    product_im <= sum_rows(im_rows_1);
   end
 
   // STAGE 3: ACCUMULATOR
   reg [39:0] acc_re;
   reg [39:0] acc_im;
 
-  reg [39:0] base_re;
-  reg [39:0] base_im;
-
-  always @(*) begin
-    case (op_2)
-      OP_PRODUCT: begin
-        base_re = 40'd0;
-        base_im = 40'd0;
-      end
-      OP_ADDEND: begin
-        base_re = addend_2[39:0];
-        base_im = addend_2[79:40];
-      end
-      OP_ACCUMULATE: begin
-        base_re = acc_re;
-        base_im = acc_im;
-      end
-      default: begin
-        base_re = acc_re;
-        base_im = acc_im;
-      end
-    endcase
-  end
+  wire [39:0] base_re = ({40{hold_2}} & acc_re) | ({40{add_2}} & addend_2[39:0]);
+  wire [39:0] base_im = ({40{hold_2}} & acc_im) | ({40{add_2}} & addend_2[79:40]);
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -180,8 +251,8 @@ module prc_mac_lane (
       acc_im <= 40'd0;
       out_tag <= 8'd0;
     end else if (valid_2) begin
-      acc_re <= base_re + {{2{product_re[37]}}, product_re};
-      acc_im <= base_im + {{2{product_im[37]}}, product_im};
+      acc_re <= base_re + product_re;
+      acc_im <= base_im + product_im;
       out_tag <= tag_2;
     end
   end

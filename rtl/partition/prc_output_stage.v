@@ -1,4 +1,4 @@
-// Regularizer gain and the rounding of projected elements to 16-bit outputs.
+// Regularizer gain and the rounding of gained elements to 16-bit outputs.
 module prc_output_stage (
     input  wire        clk,
     input  wire        rst_n,
@@ -12,10 +12,11 @@ module prc_output_stage (
     input  wire [16:0] np_y,
     input  wire [5:0]  np_s,
     output reg         gain_done,
+    output reg  [17:0] gain,
 
     input  wire        in_valid,
-    input  wire [17:0] in_real,
-    input  wire [17:0] in_imag,
+    input  wire [39:0] in_real,         // element times gain, from a lane
+    input  wire [39:0] in_imag,
     output reg         out_valid,
     output reg  [15:0] out_real,
     output reg  [15:0] out_imag
@@ -31,80 +32,72 @@ module prc_output_stage (
     localparam GAIN_LIMIT = 2'd3;
 
     reg  [1:0]  gain_state;
-    reg  [2:0]  gain_step;
-    reg  [17:0] gain;
-    reg  [17:0] first_root;
-    reg  [16:0] second_root;
     reg  [6:0]  gain_shift;
-    reg  [34:0] gain_product;
 
-    reg  [18:0] real_operand;
-    reg  [17:0] real_factor;
-    reg  [18:0] imag_operand;
-    wire [36:0] real_product;
-    wire [36:0] imag_product;
+    reg         multiply_start;
+    reg  [17:0] multiply_a;
+    reg  [17:0] multiply_b;
+    wire        multiply_done;
+    wire [35:0] product;
 
-    prc_multiplier #(.WIDTH_A(19), .WIDTH_B(18)) u_real (
+    prc_multiplier #(.WIDTH(18)) u_multiplier (
         .clk(clk),
         .rst_n(rst_n),
-        .a(real_operand),
-        .b(real_factor),
-        .product(real_product)
-    );
-
-    prc_multiplier #(.WIDTH_A(19), .WIDTH_B(18)) u_imag (
-        .clk(clk),
-        .rst_n(rst_n),
-        .a(imag_operand),
-        .b(gain),
-        .product(imag_product)
+        .start(multiply_start),
+        .a(multiply_a),
+        .b(multiply_b),
+        .done(multiply_done),
+        .product(product)
     );
 
     wire        floor_case = (np < NORM_FLOOR) || (nx == 40'd0);
     wire [6:0]  shift_sum = 7'd19 - {nx_s[5], nx_s} + {np_s[5], np_s};
-    wire [34:0] shifted_gain = gain_product >> gain_shift;
+    wire [34:0] shifted_gain = product[34:0] >> gain_shift;
     wire        over_cap = (gain_shift > 7'd34) ? 1'b0 : (shifted_gain > {17'd0, GAIN_CAP_Q14});
+
+    // ma * ya first, then (ma * ya >> 17) * yb.
+    always @(*) begin
+        multiply_start = 1'b0;
+        multiply_a = nx_m18;
+        multiply_b = {1'b0, nx_y};
+        if (gain_state == GAIN_IDLE) begin
+            multiply_start = gain_start && !(floor_case || shift_sum[6] || shift_sum == 7'd0);
+        end else if (gain_state == GAIN_FIRST) begin
+            multiply_start = multiply_done;
+            multiply_a = product[34:17];
+            multiply_b = {1'b0, np_y};
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
             gain_state <= GAIN_IDLE;
-            gain_step <= 3'd0;
-            gain <= GAIN_CAP_Q14;
-            first_root <= 18'd0;
-            second_root <= 17'd0;
             gain_shift <= 7'd0;
-            gain_product <= 35'd0;
+            gain <= GAIN_CAP_Q14;
             gain_done <= 1'b0;
         end else begin
             gain_done <= 1'b0;
             case (gain_state)
                 GAIN_IDLE: begin
                     if (gain_start) begin
-                        first_root <= nx_m18;
-                        second_root <= np_y;
                         gain_shift <= shift_sum;
-                        gain_step <= 3'd0;
-                        if (floor_case || shift_sum[6] || shift_sum == 7'd0) begin
+                        if (multiply_start) begin
+                            gain_state <= GAIN_FIRST;
+                        end else begin
                             gain <= GAIN_CAP_Q14;
                             gain_done <= 1'b1;
-                        end else begin
-                            gain_state <= GAIN_FIRST;
                         end
                     end
                 end
 
                 GAIN_FIRST: begin
-                    gain_step <= gain_step + 3'd1;
-                    if (gain_step == 3'd3) begin
-                        gain_step <= 3'd0;
+                    if (multiply_done) begin
                         gain_state <= GAIN_SECOND;
                     end
                 end
 
                 GAIN_SECOND: begin
-                    gain_step <= gain_step + 3'd1;
-                    if (gain_step == 3'd3) begin
-                        gain_product <= real_product[34:0];
+                    if (multiply_done) begin
                         gain_state <= GAIN_LIMIT;
                     end
                 end
@@ -118,44 +111,22 @@ module prc_output_stage (
         end
     end
 
-    // MULTIPLIER OPERANDS
-    // The real multiplier also forms ma * ya and p1 * yb while no element is in flight.
+    // ROUND AND WRAP
+    wire [29:0] real_rounded = in_real[29:0] + 30'd8192;
+    wire [29:0] imag_rounded = in_imag[29:0] + 30'd8192;
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            real_operand <= 19'd0;
-            real_factor <= 18'd0;
-            imag_operand <= 19'd0;
-        end else if (gain_state == GAIN_FIRST && gain_step == 3'd0) begin
-            real_operand <= {1'b0, first_root};
-            real_factor <= {1'b0, nx_y};
-        end else if (gain_state == GAIN_SECOND && gain_step == 3'd0) begin
-            real_operand <= {1'b0, real_product[34:17]};
-            real_factor <= {1'b0, second_root};
-        end else if (gain_state == GAIN_IDLE) begin
-            real_operand <= {in_real[17], in_real};
-            real_factor <= gain;
-            imag_operand <= {in_imag[17], in_imag};
+            out_valid <= 1'b0;
+        end else begin
+            out_valid <= in_valid;
         end
     end
 
-    // ROUND AND WRAP
-    reg [2:0] valid_delay;
-
-    wire [29:0] real_rounded = real_product[29:0] + 30'd8192;
-    wire [29:0] imag_rounded = imag_product[29:0] + 30'd8192;
-
+    // Outputs are used only with out_valid, so they have no reset.
     always @(posedge clk) begin
-        if (!rst_n) begin
-            valid_delay <= 3'd0;
-            out_valid <= 1'b0;
-            out_real <= 16'd0;
-            out_imag <= 16'd0;
-        end else begin
-            valid_delay <= {valid_delay[1:0], in_valid};
-            out_valid <= valid_delay[2];
-            out_real <= real_rounded[29:14];
-            out_imag <= imag_rounded[29:14];
-        end
+        out_real <= real_rounded[29:14];
+        out_imag <= imag_rounded[29:14];
     end
 
 endmodule

@@ -4,6 +4,7 @@ module prc_projector #(
 ) (
     input  wire                  clk,
     input  wire                  rst_n,
+    input  wire                  scan_en,
     input  wire                  start,
     input  wire [1:0]            prg,
     input  wire [3:0]            layers,
@@ -19,7 +20,7 @@ module prc_projector #(
     output reg                   wg_ce,
     output reg                   wg_we,
     output reg  [7:0]            wg_addr,
-    output reg  [127:0]          wg_wdata,
+    output wire [127:0]          wg_wdata,
     input  wire [127:0]          wg_rdata,
 
     output reg  [4:0]            wf_rd_index,
@@ -72,8 +73,8 @@ module prc_projector #(
     localparam KIND_E = 3'd3;
     localparam KIND_X = 3'd4;
     localparam KIND_NP = 3'd5;
+    localparam KIND_OUT = 3'd6;
 
-    integer entry;
     integer depth;
 
     reg [3:0] state;
@@ -88,7 +89,7 @@ module prc_projector #(
     reg [2:0] group;
     reg [5:0] pending;
     reg [5:0] xr_pending;
-    reg [1:0] root_count;
+    reg       nx_root_busy;         // root of nx requested, not yet back
     reg [4:0] out_count;
     reg [3:0] beat_count;
 
@@ -100,8 +101,8 @@ module prc_projector #(
 
     // D AND E STORAGE
     // e is kept negated (clampsym makes that exact), so x' is one addend-and-accumulate chain.
-    reg [35:0] d_value [0:7];
-    reg [35:0] e_negated [0:7];
+    wire [35:0] d_value [0:7];
+    wire [35:0] e_negated [0:7];
 
     // STAGE 0 CONTROL
     // Stage k of the control runs k cycles behind stage 0. Lane 1 issues from stage 5, one cycle
@@ -167,33 +168,32 @@ module prc_projector #(
         if (!rst_n) begin
             for (depth = 1; depth <= 5; depth = depth + 1) begin
                 c_valid[depth] <= 1'b0;
-                c_first[depth] <= 1'b0;
-                c_last[depth] <= 1'b0;
-                c_active[depth] <= 1'b0;
-                c_read[depth] <= 1'b0;
-                c_phase_d[depth] <= 1'b0;
-                c_index[depth] <= 3'd0;
-                c_position[depth] <= 5'd0;
             end
         end else begin
             c_valid[1] <= c0_valid;
-            c_first[1] <= c0_first;
-            c_last[1] <= c0_last;
-            c_active[1] <= c0_active;
-            c_read[1] <= c0_read;
-            c_phase_d[1] <= c0_phase_d;
-            c_index[1] <= c0_index;
-            c_position[1] <= c0_position;
             for (depth = 2; depth <= 5; depth = depth + 1) begin
                 c_valid[depth] <= c_valid[depth-1];
-                c_first[depth] <= c_first[depth-1];
-                c_last[depth] <= c_last[depth-1];
-                c_active[depth] <= c_active[depth-1];
-                c_read[depth] <= c_read[depth-1];
-                c_phase_d[depth] <= c_phase_d[depth-1];
-                c_index[depth] <= c_index[depth-1];
-                c_position[depth] <= c_position[depth-1];
             end
+        end
+    end
+
+    // The rest of each stage is used only with its valid, so it has no reset.
+    always @(posedge clk) begin
+        c_first[1] <= c0_first;
+        c_last[1] <= c0_last;
+        c_active[1] <= c0_active;
+        c_read[1] <= c0_read;
+        c_phase_d[1] <= c0_phase_d;
+        c_index[1] <= c0_index;
+        c_position[1] <= c0_position;
+        for (depth = 2; depth <= 5; depth = depth + 1) begin
+            c_first[depth] <= c_first[depth-1];
+            c_last[depth] <= c_last[depth-1];
+            c_active[depth] <= c_active[depth-1];
+            c_read[depth] <= c_read[depth-1];
+            c_phase_d[depth] <= c_phase_d[depth-1];
+            c_index[depth] <= c_index[depth-1];
+            c_position[depth] <= c_position[depth-1];
         end
     end
 
@@ -209,31 +209,21 @@ module prc_projector #(
     reg [79:0] addend_1;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            word_0 <= 64'd0;
-            word_1 <= 64'd0;
-            word_0_delayed <= 64'd0;
-            x_element <= 36'd0;
-            x_element_delayed <= 36'd0;
-            addend_0 <= 80'd0;
-            addend_1 <= 80'd0;
-        end else begin
-            word_0_delayed <= word_0;
-            x_element <= {{2{wf_rd_data[69]}}, wf_rd_data[69:54], {2{wf_rd_data[29]}}, wf_rd_data[29:14]};
-            x_element_delayed <= x_element;
-            if (c_valid[3] && c_read[3]) begin
-                if (c_phase_d[3] && USED == 2 && c_position[3][0]) begin
-                    word_1 <= bs_rdata;
-                end else begin
-                    word_0 <= bs_rdata;
-                end
+        word_0_delayed <= word_0;
+        x_element <= {{2{wf_rd_data[69]}}, wf_rd_data[69:54], {2{wf_rd_data[29]}}, wf_rd_data[29:14]};
+        x_element_delayed <= x_element;
+        if (c_valid[3] && c_read[3]) begin
+            if (c_phase_d[3] && USED == 2 && c_position[3][0]) begin
+                word_1 <= bs_rdata;
+            end else begin
+                word_0 <= bs_rdata;
             end
-            if (c_valid[3] && c_first[3] && !c_phase_d[3]) begin
-                addend_0 <= wf_rd_data;
-            end
-            if (c_valid[4] && c_first[4] && !c_phase_d[4]) begin
-                addend_1 <= wf_rd_data;
-            end
+        end
+        if (c_valid[3] && c_first[3] && !c_phase_d[3]) begin
+            addend_0 <= wf_rd_data;
+        end
+        if (c_valid[4] && c_first[4] && !c_phase_d[4]) begin
+            addend_1 <= wf_rd_data;
         end
     end
 
@@ -263,12 +253,48 @@ module prc_projector #(
     );
 
     wire xr_for_norm = xr_valid && (state == NP_STREAM || state == DRAIN);
+    wire xr_for_output = xr_valid && !xr_for_norm;
+    wire [17:0] gain;
 
     // Q ROW ENTRIES
+    // Q is symmetric, so its rows are read from the 36 entries of the upper triangle.
+    function [5:0] upper_index;
+        input [2:0] row;
+        input [2:0] col;
+        reg   [2:0] high;
+        reg   [2:0] low;
+        begin
+            high = (row > col) ? row : col;
+            low = (row > col) ? col : row;
+            case (high)
+                3'd0: upper_index = 6'd0 + {3'd0, low};
+                3'd1: upper_index = 6'd1 + {3'd0, low};
+                3'd2: upper_index = 6'd3 + {3'd0, low};
+                3'd3: upper_index = 6'd6 + {3'd0, low};
+                3'd4: upper_index = 6'd10 + {3'd0, low};
+                3'd5: upper_index = 6'd15 + {3'd0, low};
+                3'd6: upper_index = 6'd21 + {3'd0, low};
+                default: upper_index = 6'd28 + {3'd0, low};
+            endcase
+        end
+    endfunction
+
+    wire [17:0] q_upper [0:35];
+
+    genvar gr;
+    genvar gc;
+    generate
+        for (gc = 0; gc < 8; gc = gc + 1) begin : g_upper_col
+            for (gr = 0; gr <= gc; gr = gr + 1) begin : g_upper_row
+                assign q_upper[gc*(gc+1)/2 + gr] = q[18*(8*gr+gc) +: 18];
+            end
+        end
+    endgenerate
+
     wire [2:0]  e_row_0 = (USED == 2) ? {group[1:0], 1'b0} : group;
     wire [2:0]  e_row_1 = {group[1:0], 1'b1};
-    wire [17:0] q_entry_0 = q[18*{e_row_0, stage} +: 18];
-    wire [17:0] q_entry_1 = q[18*{e_row_1, stage} +: 18];
+    wire [17:0] q_entry_0 = q_upper[upper_index(e_row_0, stage)];
+    wire [17:0] q_entry_1 = q_upper[upper_index(e_row_1, stage)];
     wire        e_last = ({1'b0, stage} == size - 4'd1);
 
     // LANE ISSUE
@@ -381,6 +407,14 @@ module prc_projector #(
             issue_b_0 = xr_value;
             issue_tag_0 = {(xr_tag[4:0] == 5'd31) ? KIND_NP : KIND_PARTIAL, xr_tag[4:0]};
         end
+
+        if (xr_for_output) begin
+            issue_valid_0 = 1'b1;
+            issue_op_0 = 2'd0;
+            issue_a_0 = xr_value;
+            issue_b_0 = {18'd0, gain};
+            issue_tag_0 = {KIND_OUT, xr_tag[4:0]};
+        end
     end
 
     always @(posedge clk) begin
@@ -463,32 +497,58 @@ module prc_projector #(
         end
     endgenerate
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            for (entry = 0; entry < 8; entry = entry + 1) begin
-                d_value[entry] <= 36'd0;
-                e_negated[entry] <= 36'd0;
+    // Each entry has its own clock gate. Entries are always written before they are read.
+    wire d_write_0 = round_valid_0 && round_tag_0[7:5] == KIND_D;
+    wire d_write_1 = round_valid_1 && round_tag_1[7:5] == KIND_D;
+    wire e_write_0 = round_valid_0 && round_tag_0[7:5] == KIND_E;
+    wire e_write_1 = round_valid_1 && round_tag_1[7:5] == KIND_E;
+    wire [35:0] negated_0 = {18'd0 - round_value_0[35:18], 18'd0 - round_value_0[17:0]};
+    wire [35:0] negated_1 = {18'd0 - round_value_1[35:18], 18'd0 - round_value_1[17:0]};
+
+    genvar gv;
+    generate
+        for (gv = 0; gv < 8; gv = gv + 1) begin : g_vector
+            wire       d_first = d_write_0 && round_tag_0[2:0] == gv;
+            wire       d_second = d_write_1 && round_tag_1[2:0] == gv;
+            wire       e_first = e_write_0 && round_tag_0[2:0] == gv;
+            wire       e_second = e_write_1 && round_tag_1[2:0] == gv;
+            wire       d_clk;
+            wire       e_clk;
+            reg [35:0] d_entry;
+            reg [35:0] e_entry;
+
+            prc_icg u_d_gate (
+                .clk(clk),
+                .enable(d_first || d_second || !rst_n),
+                .test_enable(scan_en),
+                .gclk(d_clk)
+            );
+
+            prc_icg u_e_gate (
+                .clk(clk),
+                .enable(e_first || e_second || !rst_n),
+                .test_enable(scan_en),
+                .gclk(e_clk)
+            );
+
+            always @(posedge d_clk) begin
+                d_entry <= d_second ? round_value_1 : round_value_0;
             end
-        end else begin
-            if (round_valid_0 && round_tag_0[7:5] == KIND_D) begin
-                d_value[round_tag_0[2:0]] <= round_value_0;
+
+            always @(posedge e_clk) begin
+                e_entry <= e_second ? negated_1 : negated_0;
             end
-            if (round_valid_1 && round_tag_1[7:5] == KIND_D) begin
-                d_value[round_tag_1[2:0]] <= round_value_1;
-            end
-            if (round_valid_0 && round_tag_0[7:5] == KIND_E) begin
-                e_negated[round_tag_0[2:0]] <= {18'd0 - round_value_0[35:18], 18'd0 - round_value_0[17:0]};
-            end
-            if (round_valid_1 && round_tag_1[7:5] == KIND_E) begin
-                e_negated[round_tag_1[2:0]] <= {18'd0 - round_value_1[35:18], 18'd0 - round_value_1[17:0]};
-            end
+
+            assign d_value[gv] = d_entry;
+            assign e_negated[gv] = e_entry;
         end
-    end
+    endgenerate
 
     // PENDING FINAL RESULTS
     wire final_issue_0 = issue_valid_0 && (issue_tag_0[7:5] != KIND_PARTIAL);
     wire final_issue_1 = issue_valid_1 && (issue_tag_1[7:5] != KIND_PARTIAL);
-    wire final_done_0 = (own_valid[0] && (kind_0 == KIND_NX || kind_0 == KIND_NP || kind_0 == KIND_X))
+    wire final_done_0 = (own_valid[0] && (kind_0 == KIND_NX || kind_0 == KIND_NP || kind_0 == KIND_X
+                                          || kind_0 == KIND_OUT))
                         || round_valid_0;
     wire final_done_1 = (valid_1 && kind_1 == KIND_X) || round_valid_1;
 
@@ -515,20 +575,16 @@ module prc_projector #(
     wire       gain_done;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            nx <= 40'd0;
-            np <= 40'd0;
-        end else begin
-            if (own_valid[0] && kind_0 == KIND_NX) begin
-                nx <= result_0[39:0];
-            end
-            if (own_valid[0] && kind_0 == KIND_NP) begin
-                np <= result_0[39:0];
-            end
+        if (own_valid[0] && kind_0 == KIND_NX) begin
+            nx <= result_0[39:0];
+        end
+        if (own_valid[0] && kind_0 == KIND_NP) begin
+            np <= result_0[39:0];
         end
     end
 
     // OUTPUT STAGE
+    // Lane 0 multiplies each element by the gain, and the output stage rounds and wraps the products.
     wire        out_valid;
     wire [15:0] out_real;
     wire [15:0] out_imag;
@@ -545,16 +601,42 @@ module prc_projector #(
         .np_y(np_y),
         .np_s(np_s),
         .gain_done(gain_done),
-        .in_valid(xr_valid && !xr_for_norm),
-        .in_real(xr_value[17:0]),
-        .in_imag(xr_value[35:18]),
+        .gain(gain),
+        .in_valid(own_valid[0] && kind_0 == KIND_OUT),
+        .in_real(result_0[39:0]),
+        .in_imag(result_0[79:40]),
         .out_valid(out_valid),
         .out_real(out_real),
         .out_imag(out_imag)
     );
 
     // MEMORY PORTS
-    reg [95:0] beat;
+    // The four elements of an output beat collect in slots with clock gates, which take zero during reset.
+    wire [31:0] slot_data = rst_n ? {out_imag, out_real} : 32'd0;
+    wire [31:0] slot [0:3];
+
+    genvar gb;
+    generate
+        for (gb = 0; gb < 4; gb = gb + 1) begin : g_slot
+            wire       slot_clk;
+            reg [31:0] element;
+
+            prc_icg u_gate (
+                .clk(clk),
+                .enable((out_valid && out_count[1:0] == gb) || !rst_n),
+                .test_enable(scan_en),
+                .gclk(slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                element <= slot_data;
+            end
+
+            assign slot[gb] = element;
+        end
+    endgenerate
+
+    assign wg_wdata = {slot[3], slot[2], slot[1], slot[0]};
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -563,14 +645,12 @@ module prc_projector #(
             wg_ce <= 1'b0;
             wg_we <= 1'b0;
             wg_addr <= 8'd0;
-            wg_wdata <= 128'd0;
             wf_rd_index <= 5'd0;
             wf_we <= 1'b0;
             wf_wr_index <= 5'd0;
             wf_wr_data <= 80'd0;
             xr_request <= 1'b0;
             xr_element <= 5'd0;
-            beat <= 96'd0;
             out_count <= 5'd0;
             beat_count <= 4'd0;
         end else begin
@@ -588,12 +668,10 @@ module prc_projector #(
                 beat_count <= 4'd0;
             end else if (out_valid) begin
                 out_count <= out_count + 5'd1;
-                beat[32*out_count[1:0] +: 32] <= {out_imag, out_real};
                 if (out_count[1:0] == 2'd3) begin
                     wg_ce <= 1'b1;
                     wg_we <= 1'b1;
                     wg_addr <= {column_prg, layer, out_count[4:2]};
-                    wg_wdata <= {out_imag, out_real, beat};
                     beat_count <= beat_count + 4'd1;
                 end
             end
@@ -610,17 +688,15 @@ module prc_projector #(
             xr_request <= xr_issue;
             xr_element <= counter[4:0];
 
-            wf_we <= 1'b0;
+            // The write data is taken only with wf_we, so it is loaded every cycle without a hold.
+            wf_we <= read_issue || final_x_0 || final_x_1;
             if (read_issue) begin
-                wf_we <= 1'b1;
                 wf_wr_index <= read_element;
                 wf_wr_data <= {{10{read_x[35]}}, read_x[33:18], 14'd0, {10{read_x[17]}}, read_x[15:0], 14'd0};
             end else if (final_x_0) begin
-                wf_we <= 1'b1;
                 wf_wr_index <= lane_out_tag[4:0];
                 wf_wr_data <= result_0;
-            end else if (final_x_1) begin
-                wf_we <= 1'b1;
+            end else begin
                 wf_wr_index <= lane_out_tag[8*(USED-1) +: 5];
                 wf_wr_data <= result_1;
             end
@@ -642,7 +718,7 @@ module prc_projector #(
             counter <= 8'd0;
             stage <= 3'd0;
             group <= 3'd0;
-            root_count <= 2'd0;
+            nx_root_busy <= 1'b0;
             nx_y <= 17'd0;
             nx_s <= 6'd0;
             nx_m18 <= 18'd0;
@@ -656,6 +732,20 @@ module prc_projector #(
             done <= 1'b0;
             rs_valid <= 1'b0;
             gain_start <= 1'b0;
+
+            // The root of nx is taken as soon as the column's norm is known, while the projection runs.
+            if (own_valid[0] && kind_0 == KIND_NX) begin
+                rs_valid <= 1'b1;
+                rs_x <= {8'd0, result_0[39:0]};
+                nx_root_busy <= 1'b1;
+            end
+            if (nx_root_busy && rs_out_valid) begin
+                nx_y <= rs_y;
+                nx_s <= rs_s;
+                nx_m18 <= rs_m18;
+                nx_root_busy <= 1'b0;
+            end
+
             case (state)
                 IDLE: begin
                     if (start) begin
@@ -734,29 +824,21 @@ module prc_projector #(
                     end
                 end
 
+                // The rsqrt unit takes one request at a time, so np waits for the root of nx.
                 GAIN: begin
-                    counter <= counter + 8'd1;
-                    rs_valid <= 1'b1;
-                    rs_x <= (counter == 8'd0) ? {8'd0, nx} : {8'd0, np};
-                    root_count <= 2'd0;
-                    if (counter == 8'd1) begin
+                    if (!nx_root_busy) begin
+                        rs_valid <= 1'b1;
+                        rs_x <= {8'd0, np};
                         state <= GAIN_WAIT;
                     end
                 end
 
                 GAIN_WAIT: begin
                     if (rs_out_valid) begin
-                        root_count <= root_count + 2'd1;
-                        if (root_count == 2'd0) begin
-                            nx_y <= rs_y;
-                            nx_s <= rs_s;
-                            nx_m18 <= rs_m18;
-                        end else begin
-                            np_y <= rs_y;
-                            np_s <= rs_s;
-                            gain_start <= 1'b1;
-                            state <= GAIN_RUN;
-                        end
+                        np_y <= rs_y;
+                        np_s <= rs_s;
+                        gain_start <= 1'b1;
+                        state <= GAIN_RUN;
                     end
                 end
 

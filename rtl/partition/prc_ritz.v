@@ -4,6 +4,7 @@ module prc_ritz #(
 ) (
     input  wire                  clk,
     input  wire                  rst_n,
+    input  wire                  scan_en,
     input  wire                  start,
     input  wire [3:0]            k,
     input  wire [15:0]           null_level,
@@ -13,88 +14,84 @@ module prc_ritz #(
     output reg  [3:0]            kept,
     output wire [1151:0]         q,
 
-    output reg                   rs_valid,
-    output reg  [47:0]           rs_x,
+    output wire                  rs_valid,
+    output wire [47:0]           rs_x,
     input  wire                  rs_out_valid,
     input  wire [16:0]           rs_y,
     input  wire [5:0]            rs_s,
     input  wire [17:0]           rs_m18,
 
-    output reg  [LANES-1:0]      lane_valid,
-    output reg  [2*LANES-1:0]    lane_op,
+    output wire [LANES-1:0]      lane_valid,
+    output wire [2*LANES-1:0]    lane_op,
     output wire [LANES-1:0]      lane_conj_a,
     output wire [LANES-1:0]      lane_conj_b,
-    output reg  [36*LANES-1:0]   lane_a,
-    output reg  [36*LANES-1:0]   lane_b,
+    output wire [36*LANES-1:0]   lane_a,
+    output wire [36*LANES-1:0]   lane_b,
     output wire [80*LANES-1:0]   lane_addend,
-    output reg  [8*LANES-1:0]    lane_tag,
+    output wire [8*LANES-1:0]    lane_tag,
     input  wire [LANES-1:0]      lane_out_valid,
     input  wire [80*LANES-1:0]   lane_out_result,
     input  wire [8*LANES-1:0]    lane_out_tag
 );
 
     localparam JACOBI_SWEEPS = 4;
-    localparam SECOND = (LANES > 1) ? 1 : 0;   // lane of the S updates and the Q products
 
     // STATES
-    localparam IDLE      = 5'd0;
-    localparam SCAN      = 5'd1;
-    localparam EXPONENT  = 5'd2;
-    localparam LOAD      = 5'd3;
-    localparam CHECK_0   = 5'd4;
-    localparam CHECK_1   = 5'd5;
-    localparam DIFFER    = 5'd6;
-    localparam ABSOLUTE  = 5'd7;
-    localparam SQUARES   = 5'd8;
-    localparam ROOT_1    = 5'd9;
-    localparam ANGLE     = 5'd10;
-    localparam ROOT_2    = 5'd11;
-    localparam COSINE    = 5'd12;
-    localparam COLUMNS   = 5'd13;
-    localparam COLUMNS_W = 5'd14;
-    localparam ROWS      = 5'd15;
-    localparam ROWS_W    = 5'd16;
-    localparam NEXT_PAIR = 5'd17;
-    localparam S_DRAIN   = 5'd18;
-    localparam LARGEST   = 5'd19;
-    localparam LEVEL     = 5'd20;
-    localparam SELECT    = 5'd21;
-    localparam PRODUCTS  = 5'd22;
-    localparam Q_DRAIN   = 5'd23;
+    localparam IDLE          = 5'd0;
+    localparam SCAN          = 5'd1;
+    localparam EXPONENT      = 5'd2;
+    localparam LOAD          = 5'd3;
+    localparam CHECK_PQ      = 5'd4;
+    localparam CHECK_PP      = 5'd5;
+    localparam CHECK_QQ      = 5'd6;
+    localparam SQUARES       = 5'd7;
+    localparam SQUARES_WAIT  = 5'd8;
+    localparam ROOT_1        = 5'd9;
+    localparam ANGLE         = 5'd10;
+    localparam ANGLE_WAIT    = 5'd11;
+    localparam ANGLE_ROOT    = 5'd12;
+    localparam ROOT_2        = 5'd13;
+    localparam COSINE        = 5'd14;
+    localparam COSINE_WAIT   = 5'd15;
+    localparam LAUNCH        = 5'd16;
+    localparam COLUMNS       = 5'd17;
+    localparam COLUMNS_DRAIN = 5'd18;
+    localparam ROWS          = 5'd19;
+    localparam ROWS_DRAIN    = 5'd20;
+    localparam NEXT_PAIR     = 5'd21;
+    localparam S_DRAIN       = 5'd22;
+    localparam LARGEST       = 5'd23;
+    localparam LEVEL         = 5'd24;
+    localparam LEVEL_WAIT    = 5'd25;
+    localparam SELECT        = 5'd26;
+    localparam PRODUCTS      = 5'd27;
+    localparam Q_DRAIN       = 5'd28;
 
     // TAG KINDS
-    localparam KIND_A = 2'd0;
-    localparam KIND_S = 2'd1;
-    localparam KIND_Q = 2'd2;
-    localparam KIND_PARTIAL = 2'd3;
+    localparam KIND_PARTIAL = 2'd0;
+    localparam KIND_A = 2'd1;
+    localparam KIND_S = 2'd2;
+    localparam KIND_Q = 2'd3;
 
     localparam ITEM_OFF = 3'd0;
     localparam ITEM_BLOCK_P = 3'd1;
     localparam ITEM_BLOCK_Q = 3'd2;
     localparam ITEM_ROW_P = 3'd3;
     localparam ITEM_ROW_Q = 3'd4;
+    localparam ITEM_SCALAR = 3'd5;
+
+    localparam [7:0] TAG_SCALAR = {KIND_A, ITEM_SCALAR, 3'd0};
 
     integer entry;
-    integer element;
 
-    function [5:0] sym_index;
-        input [2:0] row;
-        input [2:0] col;
-        reg   [2:0] high;
-        reg   [2:0] low;
+    function [3:0] popcount;
+        input [7:0] bits;
+        integer position;
         begin
-            high = (row > col) ? row : col;
-            low = (row > col) ? col : row;
-            case (high)
-                3'd0: sym_index = 6'd0 + {3'd0, low};
-                3'd1: sym_index = 6'd1 + {3'd0, low};
-                3'd2: sym_index = 6'd3 + {3'd0, low};
-                3'd3: sym_index = 6'd6 + {3'd0, low};
-                3'd4: sym_index = 6'd10 + {3'd0, low};
-                3'd5: sym_index = 6'd15 + {3'd0, low};
-                3'd6: sym_index = 6'd21 + {3'd0, low};
-                default: sym_index = 6'd28 + {3'd0, low};
-            endcase
+            popcount = 4'd0;
+            for (position = 0; position < 8; position = position + 1) begin
+                popcount = popcount + {3'd0, bits[position]};
+            end
         end
     endfunction
 
@@ -104,15 +101,19 @@ module prc_ritz #(
     reg [1:0]  sweep;
     reg [2:0]  p;
     reg [2:0]  q_index;
-    reg [3:0]  count;
+    reg [5:0]  count;
+    reg        phase;           // first or second read of a pair
+    reg [2:0]  load_row;
+    reg [2:0]  load_col;
     reg [2:0]  row_i;
     reg [2:0]  row_j;
 
-    // A (UPPER TRIANGLE, LATER Q) AND S STORAGE
+    // A (UPPER TRIANGLE, LATER Q) STORAGE
     // Only the upper triangle of A is kept. Every rotation rounds a_mp and a_pm to the same value,
     // so A stays exactly symmetric. After the sweeps Q is written over it, so q shows A during a run.
-    reg [17:0] a_entry [0:35];
-    reg [17:0] s_entry [0:63];
+    // A has one read port and one write bus, and every entry its own clock gate.
+    // It takes zero from its write bus during reset.
+    wire [17:0] a_entry [0:35];
 
     genvar gi;
     genvar gj;
@@ -124,620 +125,841 @@ module prc_ritz #(
         end
     endgenerate
 
-    // A READ PORTS
-    reg  [2:0] a_row_0;
-    reg  [2:0] a_col_0;
-    reg  [2:0] a_row_1;
-    reg  [2:0] a_col_1;
-    wire [17:0] a_read_0 = a_entry[sym_index(a_row_0, a_col_0)];
-    wire [17:0] a_read_1 = a_entry[sym_index(a_row_1, a_col_1)];
-
-    // S READ PORTS
-    reg  [5:0] s_address_0;
-    reg  [5:0] s_address_1;
-    wire [17:0] s_read_0 = s_entry[s_address_0];
-    wire [17:0] s_read_1 = s_entry[s_address_1];
-
     // BLOCK NORMALIZE SOURCE
-    wire [3:0]  scan_index = count;
-    wire        scan_is_alpha = (scan_index < 4'd8);
-    wire [2:0]  scan_position = scan_index[2:0];  // beta_j sits at index 8 + j
-    wire [47:0] scan_alpha = alpha[48*scan_position +: 48];
-    wire [47:0] scan_beta = beta[48*scan_position +: 48];
-    wire [47:0] scan_value = scan_is_alpha ? scan_alpha : scan_beta;
-    wire        scan_used = scan_is_alpha ? ({1'b0, scan_position} < size)
-                                          : ({1'b0, scan_position} < (size - 4'd1));
-    wire [47:0] scan_magnitude = scan_value ^ {48{scan_value[47]}};
+    // The scan takes alpha_j at index j and beta_j at index 8 + j, the load takes them by row.
+    wire        load_diagonal = (load_row == load_col);
+    wire        load_super = (load_col == load_row + 3'd1);
+    wire [3:0]  source_index = (state == LOAD) ? {!load_diagonal, load_row} : count[3:0];
+    wire [2:0]  source_position = source_index[2:0];
+    wire [47:0] source_value = source_index[3] ? beta[48*source_position +: 48] : alpha[48*source_position +: 48];
+    wire        scan_used = source_index[3] ? ({1'b0, source_position} < (size - 4'd1))
+                                            : ({1'b0, source_position} < size);
+    wire [47:0] scan_magnitude = source_value ^ {48{source_value[47]}};
+    wire        load_used = (load_diagonal && {1'b0, load_row} < size) || (load_super && {1'b0, load_col} < size);
 
-    reg [47:0] top;
+    // The bit length of the OR of all magnitudes is the longest of their bit lengths.
+    reg [5:0]  longest;
     reg [5:0]  exponent;
 
-    reg [5:0]  top_length;
+    reg [5:0]  scan_length;
     integer bit_index;
     always @(*) begin
-        top_length = 6'd0;
+        scan_length = 6'd0;
         for (bit_index = 0; bit_index < 48; bit_index = bit_index + 1) begin
-            if (top[bit_index]) begin
-                top_length = bit_index[5:0] + 6'd1;
+            if (scan_magnitude[bit_index]) begin
+                scan_length = bit_index[5:0] + 6'd1;
             end
         end
     end
 
-    wire signed [47:0] load_shifted = $signed(scan_value) >>> exponent;
-    wire [2:0] load_row = scan_position;
-    wire [2:0] load_col = scan_is_alpha ? scan_position : (scan_position + 3'd1);
+    // LOAD WINDOW
+    // The load takes bits exponent + 17 down to exponent, exponent at most 34, in a byte step and a bit step.
+    wire [57:0] load_extended = {{10{source_value[47]}}, source_value};
+    reg  [25:0] load_coarse;
+    reg  [17:0] load_window;
+
+    always @(*) begin
+        case (exponent[5:3])
+            3'd0: load_coarse = load_extended[25:0];
+            3'd1: load_coarse = load_extended[33:8];
+            3'd2: load_coarse = load_extended[41:16];
+            3'd3: load_coarse = load_extended[49:24];
+            default: load_coarse = load_extended[57:32];
+        endcase
+        case (exponent[2:0])
+            3'd0: load_window = load_coarse[17:0];
+            3'd1: load_window = load_coarse[18:1];
+            3'd2: load_window = load_coarse[19:2];
+            3'd3: load_window = load_coarse[20:3];
+            3'd4: load_window = load_coarse[21:4];
+            3'd5: load_window = load_coarse[22:5];
+            3'd6: load_window = load_coarse[23:6];
+            default: load_window = load_coarse[24:7];
+        endcase
+    end
 
     // ROTATION REGISTERS
     reg  [17:0] a_pq;
     reg  [17:0] a_pp;
     reg  [17:0] a_qq;
-    reg  [18:0] difference;
-    reg  [18:0] twice;
-    reg  [19:0] difference_magnitude;
-    reg  [19:0] signed_twice;
-    reg  [37:0] first_square;
+    reg         difference_negative;
+    reg  [16:0] difference_half;    // |a_qq - a_pp| >> 1
+    reg         difference_odd;
     reg  [16:0] y_root;
-    reg  [5:0]  s_root;
-    reg  [17:0] cos2;
-    reg  [17:0] sin2;
-    reg  [17:0] cosine;
-    reg  [17:0] sine;
-    reg  [17:0] block_x1;
-    reg  [17:0] block_y1;
-    reg  [17:0] block_x2;
-    reg  [17:0] block_y2;
+    reg  [4:0]  shift_real;
+    reg  [4:0]  shift_imag;
+    reg  [17:0] cosine;         // cos2 until the second root
+    reg  [17:0] sine;           // sin2 until the second root
+    reg  [17:0] block_y1;       // a'_pq of the column step; a'_pp goes to its entry
+    reg  [17:0] block_x2;       // a'_qp of the column step; a'_qq goes to its entry
     reg  [17:0] largest;
     reg  [33:0] threshold;
     reg  [7:0]  keep;
-    reg  [3:0]  step;           // sub-cycle counter of the scalar states
+    reg  [17:0] a_first;
+    reg  [17:0] s_first;
 
-    // SCALAR MULTIPLIER
-    reg  [19:0] multiplier_a;
-    reg  [19:0] multiplier_b;
-    wire [39:0] multiplier_product;
-
-    prc_multiplier #(.WIDTH_A(20), .WIDTH_B(20)) u_multiplier (
-        .clk(clk),
-        .rst_n(rst_n),
-        .a(multiplier_a),
-        .b(multiplier_b),
-        .product(multiplier_product)
-    );
-
-    reg  [5:0]  shift_amount;
-    wire signed [39:0] shifted_product = $signed(multiplier_product) >>> shift_amount;
+    wire [17:0] cosine_sum = {1'b0, cosine[16:0]} + 18'd65536;
+    wire [16:0] half_sum = cosine_sum[17:1];     // u
+    wire [18:0] difference = {a_qq[17], a_qq} - {a_pp[17], a_pp};
+    wire [18:0] difference_magnitude = difference[18] ? (19'd0 - difference) : difference;
 
     // S STREAM
     reg         s_active;
+    reg         s_have_p;
     reg  [2:0]  s_p;
     reg  [2:0]  s_q;
-    reg  [3:0]  s_count;
+    reg  [2:0]  s_count;
     reg  [17:0] s_cosine;
     reg  [17:0] s_sine;
-    reg  [5:0]  a_pending;
-    reg  [5:0]  s_pending;
-    wire        s_idle = !s_active && (s_pending == 6'd0);
-    wire        s_launch = (state == COSINE) && (step == 4'd4) && s_idle;
+    reg  [4:0]  a_outstanding;
+    reg  [4:0]  s_outstanding;
+    reg         a_second;
+    reg  [2:0]  a_second_m;
+    reg  [17:0] a_second_data;
+    reg         s_p_pending;
+    reg         s_q_pending;
+    reg  [2:0]  s_pending_row;
+    reg  [17:0] s_p_data;
+    reg  [17:0] s_q_data;
+    wire        s_idle = !s_active && (s_outstanding == 5'd0) && !s_p_pending && !s_q_pending;
+    wire        a_idle = (a_outstanding == 5'd0) && !a_second;
     wire        last_pair = (q_index == size[2:0] - 3'd1) && (p == size[2:0] - 3'd2);
 
-    // A STREAM
-    reg  [3:0]  a_count;
-    // The block rows p and q go first, so that the row step can follow the column step without a wait.
-    wire [2:0]  other_index = a_count[2:0] - 3'd2;
+    // COLUMN ORDER
+    // The block rows p and q go first, so that the row step can start as soon as the others drain.
+    wire [2:0]  column_item = count[2:0];
+    wire [2:0]  other_index = column_item - 3'd2;
     wire [2:0]  past_p = other_index + {2'd0, (other_index >= p)};
     wire [2:0]  other_m = past_p + {2'd0, (past_p >= q_index)};
-    wire [2:0]  a_m = (a_count == 4'd0) ? p : ((a_count == 4'd1) ? q_index : other_m);
-    wire [2:0]  a_item = (a_count == 4'd0) ? ITEM_BLOCK_P : ((a_count == 4'd1) ? ITEM_BLOCK_Q : ITEM_OFF);
+    wire [2:0]  a_m = (column_item == 3'd0) ? p : ((column_item == 3'd1) ? q_index : other_m);
+    wire [2:0]  a_item = (column_item == 3'd0) ? ITEM_BLOCK_P : ((column_item == 3'd1) ? ITEM_BLOCK_Q : ITEM_OFF);
 
-    wire        a_issue_columns = (state == COLUMNS) && (a_count < size);
-    wire        a_issue_rows = (state == ROWS) && (a_count < 4'd2);
-    wire        a_issue = a_issue_columns || a_issue_rows;
+    // READ PORT
+    reg  [2:0]  read_row;
+    reg  [2:0]  read_col;
 
-    wire        q_issue = (state == PRODUCTS);
-    wire        s_issue_wanted = s_active && (s_count < size);
-    wire        s_issue = s_issue_wanted && !(SECOND == 0 && a_issue);
-    wire        second_issue = s_issue || q_issue;
-
-    // READ ADDRESSES
     always @(*) begin
-        a_row_0 = a_m;
-        a_col_0 = p;
-        a_row_1 = a_m;
-        a_col_1 = q_index;
         case (state)
-            CHECK_0: begin
-                a_row_0 = p;
-                a_col_0 = q_index;
-                a_row_1 = p;
-                a_col_1 = p;
+            CHECK_PQ: begin
+                read_row = p;
+                read_col = q_index;
             end
-            CHECK_1: begin
-                a_row_0 = q_index;
-                a_col_0 = q_index;
+            CHECK_PP: begin
+                read_row = p;
+                read_col = p;
             end
-            LARGEST, SELECT: begin
-                a_row_0 = count[2:0];
-                a_col_0 = count[2:0];
+            CHECK_QQ: begin
+                read_row = q_index;
+                read_col = q_index;
+            end
+            COLUMNS: begin
+                read_row = a_m;
+                read_col = phase ? q_index : p;
+            end
+            ROWS: begin
+                read_row = count[0] ? q_index : p;
+                read_col = count[0] ? q_index : p;
             end
             default: begin
+                read_row = count[2:0];
+                read_col = count[2:0];
             end
         endcase
-        if (q_issue) begin
-            s_address_0 = {row_i, count[2:0]};
-            s_address_1 = {row_j, count[2:0]};
-        end else begin
-            s_address_0 = {s_count[2:0], s_p};
-            s_address_1 = {s_count[2:0], s_q};
+    end
+
+    // Entries are selected by the larger and the smaller of row and column, without forming the index.
+    wire [2:0]  read_high = (read_row > read_col) ? read_row : read_col;
+    wire [2:0]  read_low = (read_row > read_col) ? read_col : read_row;
+    reg  [17:0] a_read;
+    integer high_index;
+    integer low_index;
+
+    always @(*) begin
+        a_read = a_entry[0];
+        for (high_index = 0; high_index < 8; high_index = high_index + 1) begin
+            for (low_index = 0; low_index <= high_index; low_index = low_index + 1) begin
+                if (read_high == high_index[2:0] && read_low == low_index[2:0]) begin
+                    a_read = a_entry[high_index*(high_index+1)/2 + low_index];
+                end
+            end
         end
     end
 
-    // LANE ISSUE
-    wire [35:0] rotation = {sine, cosine};
-    wire [35:0] s_rotation = {s_sine, s_cosine};
-    wire        last_product = (count == size - 4'd1);
-    wire [35:0] a_operand = a_issue_rows ? ((a_count == 4'd0) ? {block_x2, block_x1} : {block_y2, block_y1})
-                                         : {a_read_1, a_read_0};
-    wire [2:0]  a_kind = a_issue_rows ? ((a_count == 4'd0) ? ITEM_ROW_P : ITEM_ROW_Q) : a_item;
-    wire [7:0]  a_tag = {KIND_A, a_kind, a_m};
-    wire [35:0] second_a = q_issue ? {18'd0, s_read_0} : {s_read_1, s_read_0};
-    wire [35:0] second_b = q_issue ? {18'd0, keep[count[2:0]] ? s_read_1 : 18'd0} : s_rotation;
-    wire [1:0]  second_op = (q_issue && count != 4'd0) ? 2'd1 : 2'd0;
-    wire [7:0]  second_tag = q_issue ? {(last_product ? KIND_Q : KIND_PARTIAL), sym_index(row_i, row_j)}
-                                     : {KIND_S, 3'd0, s_count[2:0]};
-
-    assign lane_conj_a = {LANES{1'b0}};
-    assign lane_conj_b = {LANES{1'b0}};
-    assign lane_addend = {(80*LANES){1'b0}};
+    // S RINGS
+    // Row r of S circulates in ring r, one column a cycle: the head (position 0) holds column
+    // head_column, and the value written back at position 7 is that column's. So S is read and
+    // written only at the heads, without an address decoder or a wide read port. Rings take zero
+    // while idle, so that they stop toggling.
+    reg  [2:0]   head_column;
+    wire [17:0]  head [0:7];
+    wire [2:0]   head_row = (state == PRODUCTS) ? row_i : s_count;
+    wire [17:0]  s_head = head[head_row];
+    wire [17:0]  s_head_j = head[row_j];
+    wire         s_write_p = s_p_pending && head_column == s_p;
+    wire         s_write_q = s_q_pending && head_column == s_q;
+    wire         ring_clear = (state == IDLE) || (state == LOAD);
+    wire [17:0]  s_bus = ring_clear ? 18'd0 : (s_write_p ? s_p_data : s_q_data);
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            lane_valid <= {LANES{1'b0}};
-            lane_op <= {(2*LANES){1'b0}};
-            lane_a <= {(36*LANES){1'b0}};
-            lane_b <= {(36*LANES){1'b0}};
-            lane_tag <= {(8*LANES){1'b0}};
+            head_column <= 3'd0;
         end else begin
-            lane_valid <= {LANES{1'b0}};
-            if (second_issue) begin
-                lane_valid[SECOND] <= 1'b1;
-                lane_op[2*SECOND +: 2] <= second_op;
-                lane_a[36*SECOND +: 36] <= second_a;
-                lane_b[36*SECOND +: 36] <= second_b;
-                lane_tag[8*SECOND +: 8] <= second_tag;
-            end
-            if (a_issue) begin
-                lane_valid[0] <= 1'b1;
-                lane_op[1:0] <= 2'd0;
-                lane_a[35:0] <= a_operand;
-                lane_b[35:0] <= rotation;
-                lane_tag[7:0] <= a_tag;
-            end
+            head_column <= head_column + 3'd1;
         end
     end
 
-    // RESULT ROUNDING
-    // Lane results are taken only while busy, because the lanes serve other units in between.
-    wire [LANES-1:0] own_valid = lane_out_valid & {LANES{state != IDLE}};
-
-    wire        first_valid;
-    wire [7:0]  first_tag;
-    wire [35:0] first_value;
-    wire        second_valid;
-    wire [7:0]  second_result_tag;
-    wire [35:0] second_value;
-
-    prc_round_clamp #(.SHIFT(16), .SYMMETRIC(0)) u_round_first (
-        .clk(clk),
-        .rst_n(rst_n),
-        .in_valid(own_valid[0]),
-        .in_tag(lane_out_tag[7:0]),
-        .in_value(lane_out_result[79:0]),
-        .out_valid(first_valid),
-        .out_tag(first_tag),
-        .out_value(first_value)
-    );
-
+    genvar gr;
     generate
-        if (LANES > 1) begin : g_second_round
-            prc_round_clamp #(.SHIFT(16), .SYMMETRIC(0)) u_round_second (
-                .clk(clk),
-                .rst_n(rst_n),
-                .in_valid(own_valid[1]),
-                .in_tag(lane_out_tag[15:8]),
-                .in_value(lane_out_result[159:80]),
-                .out_valid(second_valid),
-                .out_tag(second_result_tag),
-                .out_value(second_value)
-            );
-        end else begin : g_shared_round
-            assign second_valid = first_valid;
-            assign second_result_tag = first_tag;
-            assign second_value = first_value;
+        for (gr = 0; gr < 8; gr = gr + 1) begin : g_ring
+            reg  [143:0] values;
+            wire         identity = (state == LOAD) && head_column == gr && gr < size;
+            wire         write = ring_clear || ((s_write_p || s_write_q) && s_pending_row == gr);
+            wire [17:0]  tail = write ? {s_bus[17], s_bus[16] | identity, s_bus[15:0]} : values[17:0];
+
+            always @(posedge clk) begin
+                values <= {tail, values[143:18]};
+            end
+
+            assign head[gr] = values[17:0];
         end
     endgenerate
 
-    wire a_result = first_valid && (first_tag[7:6] == KIND_A);
-    wire s_result = second_valid && (second_result_tag[7:6] == KIND_S);
-    wire q_result = second_valid && (second_result_tag[7:6] == KIND_Q);
-    wire [2:0] a_result_item = first_tag[5:3];
-    wire [2:0] a_result_m = first_tag[2:0];
-    wire [2:0] s_result_m = second_result_tag[2:0];
+    // MAIN ISSUE
+    reg        main_issue;
+    reg [1:0]  main_op;
+    reg        main_conj;
+    reg [35:0] main_a;
+    reg [35:0] main_b;
+    reg [7:0]  main_tag;
 
-    // A WRITE PORTS
-    reg        a_write_0;
-    reg [5:0]  a_index_0;
-    reg [17:0] a_data_0;
-    reg        a_write_1;
-    reg [5:0]  a_index_1;
-    reg [17:0] a_data_1;
+    wire [35:0] rotation = {sine, cosine};
+    wire [35:0] upper = {a_pq, a_qq};
+    wire [35:0] lower = {a_pq, a_pp};
+    wire [35:0] root_operand = {18'd0, 1'b0, y_root};
+
+    // d^2 + b^2 is |U - conj(V)|^2 with U = a_qq + i a_pq and V = a_pp + i a_pq, so that
+    // every lane operand stays in 18 bits. |d| y1 is 2 (|d| >> 1) y1 + (|d| & 1) y1 for the same reason.
+    always @(*) begin
+        main_issue = 1'b0;
+        main_op = 2'd0;
+        main_conj = 1'b0;
+        main_a = upper;
+        main_b = upper;
+        main_tag = {KIND_PARTIAL, 6'd0};
+        case (state)
+            SQUARES: begin
+                main_issue = 1'b1;
+                case (count[1:0])
+                    2'd0: begin
+                        main_conj = 1'b1;
+                    end
+                    2'd1: begin
+                        main_op = 2'd1;
+                        main_conj = 1'b1;
+                        main_a = lower;
+                        main_b = lower;
+                    end
+                    default: begin
+                        main_op = 2'd2;
+                        main_b = lower;
+                    end
+                endcase
+                if (count[1:0] == 2'd3) begin
+                    main_tag = TAG_SCALAR;
+                end
+            end
+
+            ANGLE: begin
+                main_issue = 1'b1;
+                main_op = (count[1:0] == 2'd0) ? 2'd0 : 2'd1;
+                main_conj = difference_negative;
+                main_a = {a_pq, 1'b0, difference_half};
+                main_b = root_operand;
+                if (count[1:0] == 2'd2) begin
+                    main_conj = 1'b0;
+                    main_a = {35'd0, difference_odd};
+                    main_tag = TAG_SCALAR;
+                end
+            end
+
+            COSINE: begin
+                main_issue = 1'b1;
+                main_a = {sine, 1'b0, half_sum};
+                main_b = root_operand;
+                main_tag = TAG_SCALAR;
+            end
+
+            COLUMNS: begin
+                main_issue = phase;
+                main_a = {a_read, a_first};
+                main_b = rotation;
+                main_tag = {KIND_A, a_item, a_m};
+            end
+
+            ROWS: begin
+                main_issue = 1'b1;
+                main_a = (count[0] == 1'b0) ? {block_x2, a_read} : {a_read, block_y1};
+                main_b = rotation;
+                main_tag = {KIND_A, (count[0] == 1'b0) ? ITEM_ROW_P : ITEM_ROW_Q, 3'd0};
+            end
+
+            LEVEL: begin
+                main_issue = 1'b1;
+                main_a = {18'd0, largest};
+                main_b = {18'd0, 2'd0, level};
+                main_tag = TAG_SCALAR;
+            end
+
+            // One chain of eight products takes the columns in the order they pass the heads.
+            PRODUCTS: begin
+                main_issue = 1'b1;
+                main_op = (count[2:0] == 3'd0) ? 2'd0 : 2'd1;
+                main_a = {18'd0, s_head};
+                main_b = {18'd0, keep[head_column] ? s_head_j : 18'd0};
+                main_tag = (count[2:0] == 3'd7) ? {KIND_Q, row_i, row_j} : {KIND_PARTIAL, 6'd0};
+            end
+
+            default: begin
+            end
+        endcase
+    end
+
+    // LANE ISSUE
+    // Everything runs on lane 0. The S stream takes the lane only in cycles the main sequence leaves free.
+    wire        s_ready = s_active && s_have_p && head_column == s_q;
+    wire        s_issue = s_ready && !main_issue;
+
+    reg        issue_valid;
+    reg [1:0]  issue_op;
+    reg        issue_conj;
+    reg [35:0] issue_a;
+    reg [35:0] issue_b;
+    reg [7:0]  issue_tag;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            issue_valid <= 1'b0;
+            issue_op <= 2'd0;
+            issue_conj <= 1'b0;
+            issue_a <= 36'd0;
+            issue_b <= 36'd0;
+            issue_tag <= 8'd0;
+        end else begin
+            issue_valid <= main_issue || s_issue;
+            issue_op <= main_issue ? main_op : 2'd0;
+            issue_conj <= main_issue && main_conj;
+            issue_a <= main_issue ? main_a : {s_head, s_first};
+            issue_b <= main_issue ? main_b : {s_sine, s_cosine};
+            issue_tag <= main_issue ? main_tag : {KIND_S, 3'd0, s_count};
+        end
+    end
+
+    assign lane_valid = {{(LANES-1){1'b0}}, issue_valid};
+    assign lane_op = {{(2*LANES-2){1'b0}}, issue_op};
+    assign lane_conj_a = {{(LANES-1){1'b0}}, issue_conj};
+    assign lane_conj_b = {LANES{1'b0}};
+    assign lane_a = {{(36*LANES-36){1'b0}}, issue_a};
+    assign lane_b = {{(36*LANES-36){1'b0}}, issue_b};
+    assign lane_addend = {(80*LANES){1'b0}};
+    assign lane_tag = {{(8*LANES-8){1'b0}}, issue_tag};
+
+    // LANE RESULTS
+    // Lane results are taken only while busy, because the lanes serve other units in between.
+    wire        own_valid = lane_out_valid[0] && (state != IDLE);
+    wire [7:0]  own_tag = lane_out_tag[7:0];
+    wire        scalar_result = own_valid && (own_tag == TAG_SCALAR);
+    wire [39:0] result_real = lane_out_result[39:0];
+    wire [39:0] result_imag = lane_out_result[79:40];
+    // Shifts run from 1 to 19, so the 18 result bits never reach past bit 36 and need no sign fill.
+    function [17:0] window;
+        input [39:0] value;
+        input [4:0]  amount;
+        reg   [20:0] coarse;
+        begin
+            case (amount[4:2])
+                3'd0: coarse = value[20:0];
+                3'd1: coarse = value[24:4];
+                3'd2: coarse = value[28:8];
+                3'd3: coarse = value[32:12];
+                default: coarse = value[36:16];
+            endcase
+            case (amount[1:0])
+                2'd0: window = coarse[17:0];
+                2'd1: window = coarse[18:1];
+                2'd2: window = coarse[19:2];
+                default: window = coarse[20:3];
+            endcase
+        end
+    endfunction
+
+    wire [17:0] shifted_real = window(result_real, shift_real);
+    wire [17:0] shifted_imag = window(result_imag, shift_imag);
+
+    // RSQRT REQUESTS
+    // The first root is of d^2 + b^2 straight from the lane, the second of u = (2^16 + cos2) / 2.
+    assign rs_valid = ((state == SQUARES_WAIT) && scalar_result) || (state == ANGLE_ROOT);
+    assign rs_x = (state == ANGLE_ROOT) ? {31'd0, half_sum} : {10'd0, result_real[37:0]};
+
+    wire        round_valid;
+    wire [7:0]  round_tag;
+    wire [35:0] round_value;
+
+    prc_round_clamp #(.SHIFT(16), .SYMMETRIC(0)) u_round (
+        .clk(clk),
+        .rst_n(rst_n),
+        .in_valid(own_valid && own_tag[7:6] != KIND_PARTIAL && own_tag != TAG_SCALAR),
+        .in_tag(own_tag),
+        .in_value(lane_out_result[79:0]),
+        .out_valid(round_valid),
+        .out_tag(round_tag),
+        .out_value(round_value)
+    );
+
+    wire        a_result = round_valid && (round_tag[7:6] == KIND_A);
+    wire        s_result = round_valid && (round_tag[7:6] == KIND_S);
+    wire        q_result = round_valid && (round_tag[7:6] == KIND_Q);
+    wire [2:0]  result_item = round_tag[5:3];
+    wire [2:0]  result_m = round_tag[2:0];
+    wire [17:0] round_real = round_value[17:0];
+    wire [17:0] round_imag = round_value[35:18];
+
+    // A WRITE PORT
+    // Results come at most every second cycle, so the second entry of a pair goes in the next cycle.
+    reg        a_write;
+    reg [2:0]  write_row;
+    reg [2:0]  write_col;
+    reg [17:0] a_write_data;
 
     always @(*) begin
-        a_write_0 = 1'b0;
-        a_index_0 = sym_index(a_result_m, p);
-        a_data_0 = first_value[17:0];
-        a_write_1 = 1'b0;
-        a_index_1 = sym_index(a_result_m, q_index);
-        a_data_1 = first_value[35:18];
+        a_write = 1'b0;
+        write_row = result_m;
+        write_col = p;
+        a_write_data = round_real;
         if (state == LOAD) begin
-            a_write_0 = scan_used;
-            a_index_0 = sym_index(load_row, load_col);
-            a_data_0 = load_shifted[17:0];
+            a_write = (count < 6'd36);
+            write_row = load_row;
+            write_col = load_col;
+            a_write_data = load_used ? load_window : 18'd0;
+        end else if (state == ROWS && count[0] == 1'b0) begin
+            a_write = 1'b1;
+            write_row = p;
+            write_col = q_index;
+            a_write_data = 18'd0;
+        end else if (a_second) begin
+            a_write = 1'b1;
+            write_row = a_second_m;
+            write_col = q_index;
+            a_write_data = a_second_data;
         end else if (a_result) begin
-            case (a_result_item)
+            case (result_item)
                 ITEM_OFF: begin
-                    a_write_0 = 1'b1;
-                    a_write_1 = 1'b1;
+                    a_write = 1'b1;
                 end
-                ITEM_ROW_P: begin
-                    a_write_0 = 1'b1;
-                    a_index_0 = sym_index(p, p);
-                    a_write_1 = 1'b1;
-                    a_index_1 = sym_index(p, q_index);
-                    a_data_1 = 18'd0;
+                ITEM_BLOCK_P, ITEM_ROW_P: begin
+                    a_write = 1'b1;
+                    write_row = p;
                 end
-                ITEM_ROW_Q: begin
-                    a_write_0 = 1'b1;
-                    a_index_0 = sym_index(p, q_index);
-                    a_data_0 = 18'd0;
-                    a_write_1 = 1'b1;
-                    a_index_1 = sym_index(q_index, q_index);
+                ITEM_BLOCK_Q, ITEM_ROW_Q: begin
+                    a_write = 1'b1;
+                    write_row = q_index;
+                    write_col = q_index;
+                    a_write_data = round_imag;
                 end
                 default: begin
                 end
             endcase
         end else if (q_result) begin
-            a_write_0 = 1'b1;
-            a_index_0 = second_result_tag[5:0];
-            a_data_0 = second_value[17:0];
+            a_write = 1'b1;
+            write_row = round_tag[5:3];
+            write_col = round_tag[2:0];
         end
     end
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            for (entry = 0; entry < 36; entry = entry + 1) begin
-                a_entry[entry] <= 18'd0;
-            end
-        end else if (start) begin
-            for (entry = 0; entry < 36; entry = entry + 1) begin
-                a_entry[entry] <= 18'd0;
-            end
-        end else begin
-            for (entry = 0; entry < 36; entry = entry + 1) begin
-                if (a_write_0 && a_index_0 == entry[5:0]) begin
-                    a_entry[entry] <= a_data_0;
-                end else if (a_write_1 && a_index_1 == entry[5:0]) begin
-                    a_entry[entry] <= a_data_1;
+    wire [2:0] write_high = (write_row > write_col) ? write_row : write_col;
+    wire [2:0] write_low = (write_row > write_col) ? write_col : write_row;
+
+    wire [17:0] a_bus = rst_n ? a_write_data : 18'd0;
+
+    genvar ga;
+    genvar gl;
+    generate
+        for (ga = 0; ga < 8; ga = ga + 1) begin : g_a_high
+            for (gl = 0; gl <= ga; gl = gl + 1) begin : g_a_low
+                wire entry_clk;
+
+                prc_icg u_gate (
+                    .clk(clk),
+                    .enable((a_write && write_high == ga && write_low == gl) || !rst_n),
+                    .test_enable(scan_en),
+                    .gclk(entry_clk)
+                );
+
+                reg [17:0] value;
+
+                always @(posedge entry_clk) begin
+                    value <= a_bus;
                 end
+
+                assign a_entry[ga*(ga+1)/2 + gl] = value;
             end
         end
-    end
+    endgenerate
 
-    // BLOCK REGISTERS
-    reg block_ready;
-
+    // PENDING WRITES
+    // An S result waits in the pending registers until its columns pass the heads.
     always @(posedge clk) begin
         if (!rst_n) begin
-            block_ready <= 1'b0;
-        end else if (s_launch) begin
-            block_ready <= 1'b0;
-        end else if (a_result && a_result_item == ITEM_BLOCK_Q) begin
-            block_ready <= 1'b1;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            block_x1 <= 18'd0;
-            block_y1 <= 18'd0;
-            block_x2 <= 18'd0;
-            block_y2 <= 18'd0;
-        end else if (a_result && a_result_item == ITEM_BLOCK_P) begin
-            block_x1 <= first_value[17:0];
-            block_y1 <= first_value[35:18];
-        end else if (a_result && a_result_item == ITEM_BLOCK_Q) begin
-            block_x2 <= first_value[17:0];
-            block_y2 <= first_value[35:18];
-        end
-    end
-
-    // S WRITES
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            for (element = 0; element < 64; element = element + 1) begin
-                s_entry[element] <= 18'd0;
-            end
-        end else if (start) begin
-            for (element = 0; element < 64; element = element + 1) begin
-                s_entry[element] <= ((element % 9) == 0 && (element / 9) < k) ? 18'd65536 : 18'd0;
-            end
-        end else if (s_result) begin
-            for (element = 0; element < 64; element = element + 1) begin
-                if ({s_result_m, s_p} == element[5:0]) begin
-                    s_entry[element] <= second_value[17:0];
-                end else if ({s_result_m, s_q} == element[5:0]) begin
-                    s_entry[element] <= second_value[35:18];
-                end
-            end
-        end
-    end
-
-    // PENDING RESULTS
-    wire a_done_one = first_valid && (first_tag[7:6] == KIND_A);
-    wire s_done_one = second_valid && (second_result_tag[7:6] != KIND_A);
-    wire a_issued_one = a_issue;
-    wire s_issued_one = second_issue;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            a_pending <= 6'd0;
-            s_pending <= 6'd0;
+            a_second <= 1'b0;
+            s_p_pending <= 1'b0;
+            s_q_pending <= 1'b0;
         end else begin
-            a_pending <= a_pending + {5'd0, a_issued_one} - {5'd0, a_done_one};
-            s_pending <= s_pending + {5'd0, s_issued_one} - {5'd0, s_done_one};
+            a_second <= a_result && result_item == ITEM_OFF && !a_second;
+            s_p_pending <= s_result || (s_p_pending && !s_write_p);
+            s_q_pending <= s_result || (s_q_pending && !s_write_q);
+        end
+    end
+
+    // OUTSTANDING RESULTS
+    wire main_counted = main_issue && main_tag[7:6] != KIND_PARTIAL && main_tag != TAG_SCALAR;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            a_outstanding <= 5'd0;
+            s_outstanding <= 5'd0;
+        end else begin
+            a_outstanding <= a_outstanding + {4'd0, main_counted} - {4'd0, a_result || q_result};
+            s_outstanding <= s_outstanding + {4'd0, s_issue} - {4'd0, s_result};
         end
     end
 
     // S STREAM CONTROL
+    wire s_launch = (state == LAUNCH) && s_idle;
+
+    // Row m takes s_mp as column p passes its head and issues as column q passes, or a turn later
+    // when the main sequence has the lane.
+    wire s_capture = s_active && !s_have_p && head_column == s_p;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             s_active <= 1'b0;
-            s_p <= 3'd0;
-            s_q <= 3'd0;
-            s_count <= 4'd0;
-            s_cosine <= 18'd0;
-            s_sine <= 18'd0;
+            s_have_p <= 1'b0;
+            s_count <= 3'd0;
         end else if (s_launch) begin
             s_active <= 1'b1;
-            s_p <= p;
-            s_q <= q_index;
-            s_count <= 4'd0;
-            s_cosine <= cosine;
-            s_sine <= sine;
-        end else if (s_issue) begin
-            s_count <= s_count + 4'd1;
-            if (s_count == size - 4'd1) begin
-                s_active <= 1'b0;
+            s_have_p <= 1'b0;
+            s_count <= 3'd0;
+        end else if (s_active) begin
+            if (s_capture) begin
+                s_have_p <= 1'b1;
+            end else if (s_issue) begin
+                s_have_p <= 1'b0;
+                s_count <= s_count + 3'd1;
+                if (s_count == size[2:0] - 3'd1) begin
+                    s_active <= 1'b0;
+                end
             end
         end
     end
 
-    // CONTROL
+    // GATED REGISTER GROUPS
+    // Each group loads only in the cycles of its enable, so it needs no hold multiplexer.
+    localparam GROUP_PQ = 0;
+    localparam GROUP_PP = 1;
+    localparam GROUP_QQ = 2;
+    localparam GROUP_DIFFERENCE = 3;
+    localparam GROUP_ROOT = 4;
+    localparam GROUP_ANGLE = 5;
+    localparam GROUP_THRESHOLD = 6;
+    localparam GROUP_BLOCK_P = 7;
+    localparam GROUP_BLOCK_Q = 8;
+    localparam GROUP_A_FIRST = 9;
+    localparam GROUP_A_SECOND = 10;
+    localparam GROUP_S_FIRST = 11;
+    localparam GROUP_S_PENDING = 12;
+    localparam GROUP_S_LAUNCH = 13;
+    localparam GROUP_START = 14;
+    localparam GROUP_LARGEST = 15;
+    localparam GROUPS = 16;
 
+    wire [GROUPS-1:0] group_enable;
+    wire [GROUPS-1:0] group_clk;
+
+    assign group_enable[GROUP_PQ] = (state == CHECK_PQ);
+    assign group_enable[GROUP_PP] = (state == CHECK_PP);
+    assign group_enable[GROUP_QQ] = (state == CHECK_QQ);
+    assign group_enable[GROUP_DIFFERENCE] = (state == SQUARES);
+    assign group_enable[GROUP_ROOT] = (state == ROOT_1) || (state == ROOT_2);
+    assign group_enable[GROUP_ANGLE] = (state == ANGLE_WAIT) || (state == COSINE_WAIT);
+    assign group_enable[GROUP_THRESHOLD] = (state == LEVEL_WAIT);
+    assign group_enable[GROUP_BLOCK_P] = a_result && result_item == ITEM_BLOCK_P;
+    assign group_enable[GROUP_BLOCK_Q] = a_result && result_item == ITEM_BLOCK_Q;
+    assign group_enable[GROUP_A_FIRST] = ((state == COLUMNS) && !phase) || (state == LARGEST) || (state == SELECT);
+    assign group_enable[GROUP_A_SECOND] = a_result;
+    assign group_enable[GROUP_S_FIRST] = s_capture;
+    assign group_enable[GROUP_S_PENDING] = s_result;
+    assign group_enable[GROUP_S_LAUNCH] = s_launch;
+    assign group_enable[GROUP_START] = (state == IDLE) && start;
+    assign group_enable[GROUP_LARGEST] = (state == LARGEST)
+                                         && (count == 6'd1 || (count != 6'd0 && $signed(a_first) > $signed(largest)));
+
+    genvar gg;
+    generate
+        for (gg = 0; gg < GROUPS; gg = gg + 1) begin : g_group
+            prc_icg u_gate (
+                .clk(clk),
+                .enable(group_enable[gg] || !rst_n),
+                .test_enable(scan_en),
+                .gclk(group_clk[gg])
+            );
+        end
+    endgenerate
+
+    always @(posedge group_clk[GROUP_PQ]) begin
+        a_pq <= a_read;
+    end
+
+    always @(posedge group_clk[GROUP_PP]) begin
+        a_pp <= a_read;
+    end
+
+    always @(posedge group_clk[GROUP_QQ]) begin
+        a_qq <= a_read;
+    end
+
+    always @(posedge group_clk[GROUP_DIFFERENCE]) begin
+        difference_negative <= difference[18];
+        difference_half <= difference_magnitude[17:1];
+        difference_odd <= difference_magnitude[0];
+    end
+
+    always @(posedge group_clk[GROUP_ROOT]) begin
+        y_root <= rs_y;
+        shift_real <= rs_s[4:0] + ((state == ROOT_1) ? 5'd16 : 5'd24);
+        shift_imag <= rs_s[4:0] + ((state == ROOT_1) ? 5'd16 : 5'd25);
+    end
+
+    always @(posedge group_clk[GROUP_ANGLE]) begin
+        cosine <= shifted_real;
+        sine <= shifted_imag;
+    end
+
+    always @(posedge group_clk[GROUP_THRESHOLD]) begin
+        threshold <= result_real[33:0];
+    end
+
+    always @(posedge group_clk[GROUP_BLOCK_P]) begin
+        block_y1 <= round_imag;
+    end
+
+    always @(posedge group_clk[GROUP_BLOCK_Q]) begin
+        block_x2 <= round_real;
+    end
+
+    always @(posedge group_clk[GROUP_A_FIRST]) begin
+        a_first <= a_read;
+    end
+
+    always @(posedge group_clk[GROUP_A_SECOND]) begin
+        a_second_m <= result_m;
+        a_second_data <= round_imag;
+    end
+
+    always @(posedge group_clk[GROUP_S_FIRST]) begin
+        s_first <= s_head;
+    end
+
+    always @(posedge group_clk[GROUP_S_PENDING]) begin
+        s_pending_row <= result_m;
+        s_p_data <= round_real;
+        s_q_data <= round_imag;
+    end
+
+    always @(posedge group_clk[GROUP_START]) begin
+        size <= k;
+        level <= null_level;
+    end
+
+    always @(posedge group_clk[GROUP_LARGEST]) begin
+        largest <= a_first;
+    end
+
+    always @(posedge group_clk[GROUP_S_LAUNCH]) begin
+        s_p <= p;
+        s_q <= q_index;
+        s_cosine <= cosine;
+        s_sine <= sine;
+    end
+
+    // CONTROL
     always @(posedge clk) begin
         if (!rst_n) begin
             state <= IDLE;
-            size <= 4'd0;
-            level <= 16'd0;
             sweep <= 2'd0;
             p <= 3'd0;
             q_index <= 3'd0;
-            count <= 4'd0;
-            step <= 4'd0;
+            count <= 6'd0;
+            phase <= 1'b0;
+            load_row <= 3'd0;
+            load_col <= 3'd0;
             row_i <= 3'd0;
             row_j <= 3'd0;
-            a_count <= 4'd0;
-            top <= 48'd0;
+            longest <= 6'd0;
             exponent <= 6'd0;
-            a_pq <= 18'd0;
-            a_pp <= 18'd0;
-            a_qq <= 18'd0;
-            difference <= 19'd0;
-            twice <= 19'd0;
-            difference_magnitude <= 20'd0;
-            signed_twice <= 20'd0;
-            first_square <= 38'd0;
-            y_root <= 17'd0;
-            s_root <= 6'd0;
-            cos2 <= 18'd0;
-            sin2 <= 18'd0;
-            cosine <= 18'd0;
-            sine <= 18'd0;
-            largest <= 18'd0;
-            threshold <= 34'd0;
             keep <= 8'd0;
-            multiplier_a <= 20'd0;
-            multiplier_b <= 20'd0;
-            shift_amount <= 6'd0;
-            rs_valid <= 1'b0;
-            rs_x <= 48'd0;
             done <= 1'b0;
             kept <= 4'd0;
         end else begin
             done <= 1'b0;
-            rs_valid <= 1'b0;
             case (state)
                 IDLE: begin
                     if (start) begin
-                        size <= k;
-                        level <= null_level;
-                        top <= 48'd0;
-                        count <= 4'd0;
+                        longest <= 6'd0;
+                        count <= 6'd0;
                         state <= SCAN;
                     end
                 end
 
                 SCAN: begin
-                    if (scan_used) begin
-                        top <= top | scan_magnitude;
+                    if (scan_used && scan_length > longest) begin
+                        longest <= scan_length;
                     end
-                    count <= count + 4'd1;
-                    if (count == 4'd14) begin
+                    count <= count + 6'd1;
+                    if (count == 6'd14) begin
                         state <= EXPONENT;
                     end
                 end
 
                 EXPONENT: begin
-                    exponent <= (top_length > 6'd14) ? (top_length - 6'd14) : 6'd0;
-                    count <= 4'd0;
+                    exponent <= (longest > 6'd14) ? (longest - 6'd14) : 6'd0;
+                    count <= 6'd0;
+                    load_row <= 3'd0;
+                    load_col <= 3'd0;
                     state <= LOAD;
                 end
 
                 LOAD: begin
-                    count <= count + 4'd1;
-                    if (count == 4'd14) begin
+                    count <= count + 6'd1;
+                    if (load_diagonal) begin
+                        load_row <= 3'd0;
+                        load_col <= load_col + 3'd1;
+                    end else begin
+                        load_row <= load_row + 3'd1;
+                    end
+                    if (count == 6'd63) begin
                         sweep <= 2'd0;
                         p <= 3'd0;
                         q_index <= 3'd1;
-                        count <= 4'd0;
-                        state <= (size == 4'd1) ? S_DRAIN : CHECK_0;
+                        count <= 6'd0;
+                        state <= (size == 4'd1) ? S_DRAIN : CHECK_PQ;
                     end
                 end
 
-                CHECK_0: begin
-                    a_pq <= a_read_0;
-                    a_pp <= a_read_1;
-                    state <= CHECK_1;
+                CHECK_PQ: begin
+                    state <= CHECK_PP;
                 end
 
-                CHECK_1: begin
-                    a_qq <= a_read_0;
-                    state <= (a_pq == 18'd0) ? NEXT_PAIR : DIFFER;
+                CHECK_PP: begin
+                    state <= (a_pq == 18'd0) ? NEXT_PAIR : CHECK_QQ;
                 end
 
-                DIFFER: begin
-                    difference <= {a_qq[17], a_qq} - {a_pp[17], a_pp};
-                    twice <= {a_pq, 1'b0};
-                    state <= ABSOLUTE;
-                end
-
-                ABSOLUTE: begin
-                    difference_magnitude <= difference[18] ? (20'd0 - {difference[18], difference})
-                                                           : {1'b0, difference};
-                    signed_twice <= difference[18] ? (20'd0 - {twice[18], twice}) : {twice[18], twice};
-                    multiplier_a <= {difference[18], difference};
-                    multiplier_b <= {difference[18], difference};
-                    step <= 4'd0;
+                CHECK_QQ: begin
+                    count <= 6'd0;
                     state <= SQUARES;
                 end
 
                 SQUARES: begin
-                    step <= step + 4'd1;
-                    if (step == 4'd0) begin
-                        multiplier_a <= {twice[18], twice};
-                        multiplier_b <= {twice[18], twice};
+                    count <= count + 6'd1;
+                    if (count[1:0] == 2'd3) begin
+                        state <= SQUARES_WAIT;
                     end
-                    if (step == 4'd2) begin
-                        first_square <= multiplier_product[37:0];
-                    end
-                    if (step == 4'd3) begin
-                        rs_valid <= 1'b1;
-                        rs_x <= {10'd0, first_square + multiplier_product[37:0]};
+                end
+
+                SQUARES_WAIT: begin
+                    if (scalar_result) begin
                         state <= ROOT_1;
                     end
                 end
 
                 ROOT_1: begin
                     if (rs_out_valid) begin
-                        y_root <= rs_y;
-                        s_root <= rs_s;
-                        multiplier_a <= difference_magnitude;
-                        multiplier_b <= {3'd0, rs_y};
-                        shift_amount <= rs_s + 6'd16;
-                        step <= 4'd0;
+                        count <= 6'd0;
                         state <= ANGLE;
                     end
                 end
 
                 ANGLE: begin
-                    step <= step + 4'd1;
-                    if (step == 4'd0) begin
-                        multiplier_a <= signed_twice;
-                        multiplier_b <= {3'd0, y_root};
+                    count <= count + 6'd1;
+                    if (count[1:0] == 2'd2) begin
+                        state <= ANGLE_WAIT;
                     end
-                    if (step == 4'd2) begin
-                        cos2 <= shifted_product[17:0];
+                end
+
+                ANGLE_WAIT: begin
+                    if (scalar_result) begin
+                        state <= ANGLE_ROOT;
                     end
-                    if (step == 4'd3) begin
-                        sin2 <= shifted_product[17:0];
-                        rs_valid <= 1'b1;
-                        rs_x <= {30'd0, ({1'b0, cos2[16:0]} + 18'd65536) >> 1};
-                        state <= ROOT_2;
-                    end
+                end
+
+                ANGLE_ROOT: begin
+                    state <= ROOT_2;
                 end
 
                 ROOT_2: begin
                     if (rs_out_valid) begin
-                        y_root <= rs_y;
-                        s_root <= rs_s;
-                        multiplier_a <= {3'd0, rs_x[16:0]};
-                        multiplier_b <= {3'd0, rs_y};
-                        shift_amount <= rs_s + 6'd24;
-                        step <= 4'd0;
                         state <= COSINE;
                     end
                 end
 
                 COSINE: begin
-                    if (step != 4'd4) begin
-                        step <= step + 4'd1;
+                    state <= COSINE_WAIT;
+                end
+
+                COSINE_WAIT: begin
+                    if (scalar_result) begin
+                        state <= LAUNCH;
                     end
-                    if (step == 4'd0) begin
-                        multiplier_a <= {{2{sin2[17]}}, sin2};
-                        multiplier_b <= {3'd0, y_root};
-                    end
-                    if (step == 4'd2) begin
-                        cosine <= shifted_product[17:0];
-                        shift_amount <= s_root + 6'd25;
-                    end
-                    if (step == 4'd3) begin
-                        sine <= shifted_product[17:0];
-                    end
+                end
+
+                LAUNCH: begin
                     if (s_launch) begin
-                        a_count <= 4'd0;
+                        count <= 6'd0;
+                        phase <= 1'b0;
                         state <= COLUMNS;
                     end
                 end
 
                 COLUMNS: begin
-                    a_count <= a_count + 4'd1;
-                    if (a_count == size - 4'd1) begin
-                        state <= COLUMNS_W;
+                    phase <= !phase;
+                    if (phase) begin
+                        count <= count + 6'd1;
+                        if (count[3:0] == size - 4'd1) begin
+                            state <= COLUMNS_DRAIN;
+                        end
                     end
                 end
 
-                COLUMNS_W: begin
-                    if (block_ready) begin
-                        a_count <= 4'd0;
+                COLUMNS_DRAIN: begin
+                    if (a_idle) begin
+                        count <= 6'd0;
                         state <= ROWS;
                     end
                 end
 
                 ROWS: begin
-                    a_count <= a_count + 4'd1;
-                    if (a_count == 4'd1) begin
-                        state <= ROWS_W;
+                    count <= count + 6'd1;
+                    if (count[0]) begin
+                        state <= ROWS_DRAIN;
                     end
                 end
 
-                ROWS_W: begin
-                    if (a_pending == 6'd0) begin
+                ROWS_DRAIN: begin
+                    if (a_idle) begin
                         state <= NEXT_PAIR;
                     end
                 end
 
                 NEXT_PAIR: begin
-                    state <= CHECK_0;
+                    state <= CHECK_PQ;
                     if (q_index == size[2:0] - 3'd1) begin
                         p <= p + 3'd1;
                         q_index <= p + 3'd2;
@@ -756,44 +978,41 @@ module prc_ritz #(
 
                 S_DRAIN: begin
                     if (s_idle) begin
-                        count <= 4'd0;
+                        count <= 6'd0;
                         state <= LARGEST;
                     end
                 end
 
+                // Diagonal entry i is read in cycle i and compared in cycle i + 1.
                 LARGEST: begin
-                    if (count == 4'd0 || $signed(a_read_0) > $signed(largest)) begin
-                        largest <= a_read_0;
-                    end
-                    count <= count + 4'd1;
-                    if (count == size - 4'd1) begin
-                        step <= 4'd0;
+                    count <= count + 6'd1;
+                    if (count[3:0] == size) begin
                         state <= LEVEL;
                     end
                 end
 
                 LEVEL: begin
-                    step <= step + 4'd1;
-                    if (step == 4'd0) begin
-                        multiplier_a <= {4'd0, level};
-                        multiplier_b <= {2'd0, largest};
-                    end
-                    if (step == 4'd3) begin
-                        threshold <= multiplier_product[33:0];
-                        count <= 4'd0;
+                    state <= LEVEL_WAIT;
+                end
+
+                LEVEL_WAIT: begin
+                    if (scalar_result) begin
+                        count <= 6'd0;
                         keep <= 8'd0;
                         state <= SELECT;
                     end
                 end
 
                 SELECT: begin
-                    if (!largest[17] && largest != 18'd0
-                        && $signed({a_read_0, 16'd0}) >= $signed(threshold)) begin
-                        keep[count[2:0]] <= 1'b1;
+                    for (entry = 0; entry < 8; entry = entry + 1) begin
+                        if (count[3:0] == entry[3:0] + 4'd1 && !largest[17] && largest != 18'd0
+                            && $signed({a_first, 16'd0}) >= $signed(threshold)) begin
+                            keep[entry] <= 1'b1;
+                        end
                     end
-                    count <= count + 4'd1;
-                    if (count == size - 4'd1) begin
-                        count <= 4'd0;
+                    count <= count + 6'd1;
+                    if (count[3:0] == size) begin
+                        count <= 6'd0;
                         row_i <= 3'd0;
                         row_j <= 3'd0;
                         state <= PRODUCTS;
@@ -801,9 +1020,9 @@ module prc_ritz #(
                 end
 
                 PRODUCTS: begin
-                    count <= count + 4'd1;
-                    if (last_product) begin
-                        count <= 4'd0;
+                    count <= count + 6'd1;
+                    if (count[2:0] == 3'd7) begin
+                        count <= 6'd0;
                         if (row_i == row_j) begin
                             row_i <= 3'd0;
                             row_j <= row_j + 3'd1;
@@ -817,7 +1036,7 @@ module prc_ritz #(
                 end
 
                 Q_DRAIN: begin
-                    if (s_pending == 6'd0) begin
+                    if (a_idle) begin
                         done <= 1'b1;
                         kept <= popcount(keep);
                         state <= IDLE;
@@ -830,16 +1049,5 @@ module prc_ritz #(
             endcase
         end
     end
-
-    function [3:0] popcount;
-        input [7:0] bits;
-        integer position;
-        begin
-            popcount = 4'd0;
-            for (position = 0; position < 8; position = position + 1) begin
-                popcount = popcount + {3'd0, bits[position]};
-            end
-        end
-    endfunction
 
 endmodule

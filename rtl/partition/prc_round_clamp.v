@@ -1,4 +1,4 @@
-// Rounds both parts of a complex lane result and clamps them to 18 bits.
+// Rounds both parts of a complex lane result and clamps them to 18 bits in one cycle.
 module prc_round_clamp #(
     parameter SHIFT = 16,
     parameter SYMMETRIC = 0
@@ -19,24 +19,8 @@ module prc_round_clamp #(
     wire [39:0] imag_part = in_value[79:40];
 
     // ROUND HALF UP
-    reg             valid_1;
-    reg [7:0]       tag_1;
-    reg [WIDTH-1:0] real_rounded;
-    reg [WIDTH-1:0] imag_rounded;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            valid_1 <= 1'b0;
-            tag_1 <= 8'd0;
-            real_rounded <= {WIDTH{1'b0}};
-            imag_rounded <= {WIDTH{1'b0}};
-        end else begin
-            valid_1 <= in_valid;
-            tag_1 <= in_tag;
-            real_rounded <= {real_part[39], real_part[39:SHIFT]} + {{(WIDTH-1){1'b0}}, real_part[SHIFT-1]};
-            imag_rounded <= {imag_part[39], imag_part[39:SHIFT]} + {{(WIDTH-1){1'b0}}, imag_part[SHIFT-1]};
-        end
-    end
+    wire [WIDTH-1:0] real_rounded = {real_part[39], real_part[39:SHIFT]} + {{(WIDTH-1){1'b0}}, real_part[SHIFT-1]};
+    wire [WIDTH-1:0] imag_rounded = {imag_part[39], imag_part[39:SHIFT]} + {{(WIDTH-1){1'b0}}, imag_part[SHIFT-1]};
 
     // CLAMP
     function [17:0] clamp18;
@@ -65,13 +49,15 @@ module prc_round_clamp #(
     always @(posedge clk) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
-            out_tag <= 8'd0;
-            out_value <= 36'd0;
         end else begin
-            out_valid <= valid_1;
-            out_tag <= tag_1;
-            out_value <= {clamp18(imag_rounded), clamp18(real_rounded)};
+            out_valid <= in_valid;
         end
+    end
+
+    // Tags and values are used only with their valid, so they have no reset.
+    always @(posedge clk) begin
+        out_tag <= in_tag;
+        out_value <= {clamp18(imag_rounded), clamp18(real_rounded)};
     end
 
 endmodule

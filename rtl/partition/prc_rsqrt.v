@@ -1,76 +1,74 @@
-// Pipelined reciprocal square root with a table seed and two Newton steps.
+// Reciprocal square root with a table seed and two Newton steps on one serial multiplier.
 module prc_rsqrt (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        in_valid,
     input  wire [47:0] in_x,
     output reg         out_valid,
-    output reg  [16:0] out_y,
-    output reg  [5:0]  out_s,
-    output reg  [17:0] out_m18
+    output wire [16:0] out_y,
+    output wire [5:0]  out_s,
+    output wire [17:0] out_m18
 );
 
-    localparam RSQRT_LATENCY = 16;
+    // A request must wait for the out_valid of the one before, because the steps share one multiplier.
+    localparam RSQRT_LATENCY = 21;
 
-    integer bit_index;
+    localparam THREE_HALVES = 18'd196608;   // 3 with 16 fraction bits
+
+    reg        busy;
+    reg [4:0]  step;
+    reg [47:0] x;
+    reg [4:0]  pair;            // highest nonzero bit pair of x
+    reg [17:0] m18;
+    reg [5:0]  s;
+    reg [17:0] y;
+    reg [17:0] factor;
+    reg [23:0] accumulator;
+
+    assign out_y = y[16:0];
+    assign out_s = s;
+    assign out_m18 = m18;
 
     // EXPONENT
-    reg [5:0] bit_length;
+    integer index;
+    reg [4:0] top_pair;
     always @(*) begin
-        bit_length = 6'd0;
-        for (bit_index = 0; bit_index < 48; bit_index = bit_index + 1) begin
-            if (in_x[bit_index]) begin
-                bit_length = bit_index[5:0] + 6'd1;
+        top_pair = 5'd0;
+        for (index = 0; index < 24; index = index + 1) begin
+            if (x[2*index] || x[2*index+1]) begin
+                top_pair = index[4:0];
             end
         end
     end
 
-    wire [6:0] exponent_twice = {1'b0, bit_length} - 7'd31;
+    // The mantissa m18 is x shifted right by 2s + 14, taken from x * 2^16 shifted by 2 * pair,
+    // in a byte step and a bit-pair step.
+    wire [63:0] extended = {x, 16'd0};
+    reg  [23:0] coarse;
+    reg  [17:0] aligned;
 
-    reg        valid_1;
-    reg [47:0] x_1;
-    reg [5:0]  s_1;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            valid_1 <= 1'b0;
-            x_1 <= 48'd0;
-            s_1 <= 6'd0;
-        end else begin
-            valid_1 <= in_valid;
-            x_1 <= in_x;
-            s_1 <= exponent_twice[6:1];
-        end
-    end
-
-    // NORMALIZE
-    wire [5:0]  left_count = 6'd0 - {s_1[4:0], 1'b0};
-    wire [5:0]  right_count = {s_1[4:0], 1'b0};
-    wire [47:0] left_shifted = x_1 << left_count;
-    wire [47:0] right_shifted = x_1 >> right_count;
-    wire [31:0] mantissa = s_1[5] ? left_shifted[31:0] : right_shifted[31:0];
-
-    reg        valid_2;
-    reg [17:0] m18_2;
-    reg [5:0]  s_2;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            valid_2 <= 1'b0;
-            m18_2 <= 18'd0;
-            s_2 <= 6'd0;
-        end else begin
-            valid_2 <= valid_1;
-            m18_2 <= mantissa[31:14];
-            s_2 <= s_1;
-        end
+    always @(*) begin
+        case (pair[4:2])
+            3'd0: coarse = extended[23:0];
+            3'd1: coarse = extended[31:8];
+            3'd2: coarse = extended[39:16];
+            3'd3: coarse = extended[47:24];
+            3'd4: coarse = extended[55:32];
+            default: coarse = extended[63:40];
+        endcase
+        case (pair[1:0])
+            2'd0: aligned = coarse[17:0];
+            2'd1: aligned = coarse[19:2];
+            2'd2: aligned = coarse[21:4];
+            default: aligned = coarse[23:6];
+        endcase
     end
 
     // SEED TABLE
     // Entries are the model's rsqrt_seed(i) with (seed * seed) >> 16 beside it.
     reg [34:0] seed;
     always @(*) begin
-        case (m18_2[17:12])
+        case (m18[17:12])
             6'd0: seed = {18'd262140, 17'd131071};
             6'd1: seed = {18'd262140, 17'd131071};
             6'd2: seed = {18'd262140, 17'd131071};
@@ -139,158 +137,125 @@ module prc_rsqrt (
         endcase
     end
 
-    reg        valid_3;
-    reg [17:0] m18_3;
-    reg [5:0]  s_3;
-    reg [16:0] seed_3;
-    reg [17:0] seed_square_3;
+    // MULTIPLY STEP
+    // Each multiply takes three cycles, one six-bit slice of the factor a cycle, low slice first.
+    // The accumulator keeps the product shifted right by 12, exact in the bits that are used.
+    reg        multiply;
+    reg        first_slice;
+    reg [1:0]  slice;
+    reg        use_m18;
 
+    always @(*) begin
+        multiply = 1'b1;
+        first_slice = 1'b0;
+        slice = 2'd0;
+        use_m18 = 1'b0;
+        case (step)
+            5'd4, 5'd14: begin
+                first_slice = 1'b1;
+                use_m18 = 1'b1;
+            end
+            5'd5, 5'd15: begin
+                slice = 2'd1;
+                use_m18 = 1'b1;
+            end
+            5'd6, 5'd16: begin
+                slice = 2'd2;
+                use_m18 = 1'b1;
+            end
+            5'd8, 5'd11, 5'd18: begin
+                first_slice = 1'b1;
+            end
+            5'd9, 5'd12, 5'd19: begin
+                slice = 2'd1;
+            end
+            5'd10, 5'd13, 5'd20: begin
+                slice = 2'd2;
+            end
+            default: begin
+                multiply = 1'b0;
+            end
+        endcase
+    end
+
+    wire [17:0] multiplicand = use_m18 ? m18 : y;
+    wire [5:0]  factor_slice = (slice == 2'd0) ? factor[5:0] : ((slice == 2'd1) ? factor[11:6] : factor[17:12]);
+    wire [23:0] partial = multiplicand * factor_slice;
+    wire [23:0] carried = first_slice ? 24'd0 : {6'd0, accumulator[23:6]};
+    wire [23:0] sum = carried + partial;
+    wire [17:0] error = THREE_HALVES - accumulator[23:6];
+
+    // DATA PATH
+    always @(posedge clk) begin
+        if (in_valid) begin
+            x <= in_x;
+        end
+        pair <= top_pair;
+        if (multiply) begin
+            accumulator <= sum;
+        end
+        case (step)
+            5'd3: begin
+                factor <= seed[34:17];
+            end
+            5'd7, 5'd17: begin
+                factor <= error;
+            end
+            5'd10: begin
+                factor <= sum[22:5];
+            end
+            5'd13: begin
+                factor <= sum[21:4];
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    // RESULT REGISTERS
     always @(posedge clk) begin
         if (!rst_n) begin
-            valid_3 <= 1'b0;
-            m18_3 <= 18'd0;
-            s_3 <= 6'd0;
-            seed_3 <= 17'd0;
-            seed_square_3 <= 18'd0;
+            m18 <= 18'd0;
+            s <= 6'd0;
+            y <= 18'd0;
         end else begin
-            valid_3 <= valid_2;
-            m18_3 <= m18_2;
-            s_3 <= s_2;
-            seed_3 <= seed[16:0];
-            seed_square_3 <= seed[34:17];
+            case (step)
+                5'd2: begin
+                    m18 <= aligned;
+                    s <= {1'b0, pair} - 6'd15;
+                end
+                5'd3: begin
+                    y <= {1'b0, seed[16:0]};
+                end
+                5'd10: begin
+                    y <= sum[22:5];
+                end
+                5'd20: begin
+                    y <= sum[22] ? 18'h1FFFF : sum[22:5];
+                end
+                default: begin
+                end
+            endcase
         end
     end
 
-    // FIRST NEWTON STEP
-    wire [37:0] first_scaled_product;
-
-    prc_multiplier #(.WIDTH_A(19), .WIDTH_B(19)) u_first_scaled (
-        .clk(clk),
-        .rst_n(rst_n),
-        .a({1'b0, m18_3}),
-        .b({1'b0, seed_square_3}),
-        .product(first_scaled_product)
-    );
-
-    reg [11:0] valid_delay;
-    reg [17:0] m18_delay [0:11];
-    reg [5:0]  s_delay [0:11];
-    reg [16:0] seed_delay [0:2];
-
-    reg [17:0] first_error;
-
+    // SEQUENCE
     always @(posedge clk) begin
         if (!rst_n) begin
-            first_error <= 18'd0;
-        end else begin
-            first_error <= 18'd196608 - first_scaled_product[35:18];
-        end
-    end
-
-    wire [37:0] first_update_product;
-
-    prc_multiplier #(.WIDTH_A(19), .WIDTH_B(19)) u_first_update (
-        .clk(clk),
-        .rst_n(rst_n),
-        .a({2'b0, seed_delay[2]}),
-        .b({1'b0, first_error}),
-        .product(first_update_product)
-    );
-
-    wire [17:0] first_y = first_update_product[34:17];
-
-    // SECOND NEWTON STEP
-    wire [37:0] square_product;
-
-    prc_multiplier #(.WIDTH_A(19), .WIDTH_B(19)) u_square (
-        .clk(clk),
-        .rst_n(rst_n),
-        .a({1'b0, first_y}),
-        .b({1'b0, first_y}),
-        .product(square_product)
-    );
-
-    reg [17:0] first_y_delay [0:4];
-
-    wire [37:0] second_scaled_product;
-
-    prc_multiplier #(.WIDTH_A(19), .WIDTH_B(19)) u_second_scaled (
-        .clk(clk),
-        .rst_n(rst_n),
-        .a({1'b0, m18_delay[6]}),
-        .b({1'b0, square_product[33:16]}),
-        .product(second_scaled_product)
-    );
-
-    reg [17:0] second_error;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            second_error <= 18'd0;
-        end else begin
-            second_error <= 18'd196608 - second_scaled_product[35:18];
-        end
-    end
-
-    wire [37:0] second_update_product;
-
-    prc_multiplier #(.WIDTH_A(19), .WIDTH_B(19)) u_second_update (
-        .clk(clk),
-        .rst_n(rst_n),
-        .a({1'b0, first_y_delay[4]}),
-        .b({1'b0, second_error}),
-        .product(second_update_product)
-    );
-
-    wire [17:0] second_y = second_update_product[34:17];
-
-    // SIDE BAND DELAYS
-    integer stage;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            for (stage = 0; stage < 12; stage = stage + 1) begin
-                m18_delay[stage] <= 18'd0;
-                s_delay[stage] <= 6'd0;
-            end
-            for (stage = 0; stage < 3; stage = stage + 1) begin
-                seed_delay[stage] <= 17'd0;
-            end
-            for (stage = 0; stage < 5; stage = stage + 1) begin
-                first_y_delay[stage] <= 18'd0;
-            end
-            valid_delay <= 12'd0;
-        end else begin
-            m18_delay[0] <= m18_3;
-            s_delay[0] <= s_3;
-            for (stage = 1; stage < 12; stage = stage + 1) begin
-                m18_delay[stage] <= m18_delay[stage-1];
-                s_delay[stage] <= s_delay[stage-1];
-            end
-            seed_delay[0] <= seed_3;
-            for (stage = 1; stage < 3; stage = stage + 1) begin
-                seed_delay[stage] <= seed_delay[stage-1];
-            end
-            valid_delay <= {valid_delay[10:0], valid_3};
-            first_y_delay[0] <= first_y;
-            for (stage = 1; stage < 5; stage = stage + 1) begin
-                first_y_delay[stage] <= first_y_delay[stage-1];
-            end
-        end
-    end
-
-    // OUTPUT CLAMP
-    always @(posedge clk) begin
-        if (!rst_n) begin
+            busy <= 1'b0;
+            step <= 5'd0;
             out_valid <= 1'b0;
-            out_y <= 17'd0;
-            out_s <= 6'd0;
-            out_m18 <= 18'd0;
         end else begin
-            out_valid <= valid_delay[11];
-            out_y <= second_y[17] ? 17'h1FFFF : second_y[16:0];
-            out_s <= s_delay[11];
-            out_m18 <= m18_delay[11];
+            out_valid <= busy && (step == 5'd20);
+            if (in_valid) begin
+                busy <= 1'b1;
+                step <= 5'd1;
+            end else if (busy) begin
+                step <= step + 5'd1;
+                if (step == 5'd20) begin
+                    busy <= 1'b0;
+                end
+            end
         end
     end
 

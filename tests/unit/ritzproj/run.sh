@@ -12,7 +12,8 @@ mkdir -p "$out"
 python3 "$here/gen_vectors.py" "$out"
 
 rtl=$root/rtl/partition
-common="$rtl/prc_rsqrt.v $rtl/prc_multiplier.v $rtl/prc_round_clamp.v $rtl/prc_mac_lane.v"
+common="$rtl/prc_rsqrt.v $rtl/prc_multiplier.v $rtl/prc_round_clamp.v $rtl/prc_mac_lane.v
+  $root/rtl/common/prc_icg.v $root/tests/unit/top/icg_cell.v"
 ritz="$rtl/prc_ritz.v $common"
 projector="$rtl/prc_projector.v $rtl/prc_output_stage.v $rtl/prc_wfile.v $common
   $root/rtl/common/sram_128x64.v $root/rtl/common/sram_256x128.v

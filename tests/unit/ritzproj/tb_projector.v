@@ -50,7 +50,7 @@ module tb_projector;
     always #0.625 clk = ~clk;
 
     prc_projector #(.LANES(LANES)) dut (
-        .clk(clk), .rst_n(rst_n), .start(start), .prg(prg), .layers(layers), .done(done),
+        .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .start(start), .prg(prg), .layers(layers), .done(done),
         .k(k), .kept(kept), .q(q),
         .bs_ce(bs_ce), .bs_addr(bs_addr), .bs_rdata(bs_rdata),
         .wg_ce(wg_ce), .wg_we(wg_we), .wg_addr(wg_addr), .wg_wdata(wg_wdata), .wg_rdata(wg_rdata),
@@ -71,7 +71,7 @@ module tb_projector;
     );
 
     prc_wfile #(.PORTS(1)) u_wfile (
-        .clk(clk), .rst_n(rst_n), .rd_index(wf_rd_index), .rd_data(wf_rd_data),
+        .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .rd_index(wf_rd_index), .rd_data(wf_rd_data),
         .wr_enable(wf_we), .wr_index(wf_wr_index), .wr_data(wf_wr_data)
     );
 

@@ -37,7 +37,7 @@ module tb_ritz;
     always #0.625 clk = ~clk;
 
     prc_ritz #(.LANES(LANES)) dut (
-        .clk(clk), .rst_n(rst_n), .start(start), .k(k), .null_level(null_level),
+        .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .start(start), .k(k), .null_level(null_level),
         .alpha(alpha), .beta(beta), .done(done), .kept(kept), .q(q),
         .rs_valid(rs_valid), .rs_x(rs_x), .rs_out_valid(rs_out_valid), .rs_y(rs_y), .rs_s(rs_s), .rs_m18(rs_m18),
         .lane_valid(lane_valid), .lane_op(lane_op), .lane_conj_a(lane_conj_a), .lane_conj_b(lane_conj_b),
@@ -87,14 +87,18 @@ module tb_ritz;
         repeat (4) @(posedge clk);
         rst_n <= 1'b1;
         repeat (2) @(posedge clk);
+        // Inputs change a quarter period after the edge, so that no simulator sees them race the
+        // clock gates of the design.
         for (index = 0; index < count; index = index + 1) begin
             line = cases[index];
+            #0.3;
             k <= line[1895:1892];
             null_level <= line[1891:1876];
             alpha <= line[1875:1492];
             beta <= line[1491:1156];
             start <= 1'b1;
             @(posedge clk);
+            #0.3;
             start <= 1'b0;
             cycles = 1;
             while (!done) begin

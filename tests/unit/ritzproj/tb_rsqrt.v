@@ -51,11 +51,15 @@ module tb_rsqrt;
         repeat (4) @(posedge clk);
         rst_n <= 1'b1;
         @(posedge clk);
+        // One request at a time: the next waits for the out_valid of the last.
         while (sent < count) begin
             in_valid <= 1'b1;
             in_x <= vectors[sent][88:41];
             sent = sent + 1;
             @(posedge clk);
+            in_valid <= 1'b0;
+            in_x <= {48{1'bx}};
+            while (!out_valid) @(posedge clk);
         end
         in_valid <= 1'b0;
         repeat (40) @(posedge clk);
