@@ -85,8 +85,10 @@ parameter's default.
   (8 x 8 real, in flops). The projector then applies ``x' = x - V Q V^H x``, so
   the start vector's direction and noise directions of the Krylov basis are not
   removed.
-* Reciprocal square root. One pipelined unit (normalize, seed table, two Newton
-  steps) serves the Lanczos steps, the Jacobi rotations and the regularizer.
+* Reciprocal square root. One unit (normalize, seed table, two Newton steps)
+  serves the Lanczos steps, the Jacobi rotations and the regularizer. It is
+  iterative around one small multiplier, takes 21 cycles, and accepts a new
+  request once the previous result is out, because no user needs two at once.
 * Projector and regularizer. ``x'`` is kept at 40 bits in the ``w`` register
   file, and only the output stage rounds and wraps it to 16 bits, after the gain
   ``g = min(sqrt(|x|^2 / |x'|^2), 4)``. The cap and the wrap are held in one
@@ -142,27 +144,44 @@ Top
 Work per slot
 -------------
 
-The reference workload per partition and slot, at ``LANES`` = 2, is 16
-snapshots, one Lanczos run with its Ritz step and 4 PRGs of 8 layers. The
-figures below are the plan's estimates. The bench measures the whole slot on
-all eight partitions at once (``FIGURE slot_cycles``), and the run records give
-the measured value.
+The reference workload per partition and slot is 16 snapshots, one Lanczos run
+with its Ritz step and 4 PRGs of 8 layers. The figures below are the cycles
+measured in the unit tests at ``LANES`` = 1, the built value, with a full run
+of 8 vectors and the slowest Ritz step seen.
 
 .. list-table::
    :header-rows: 1
 
    * - work
-     - cycles, estimate
-   * - 16 snapshots, about 520 each
-     - 8,300
-   * - Lanczos run, 8 products of about 512 cycles with reorthogonalization
-     - 5,000
-   * - Ritz step, about 112 rotations
-     - 4,000
-   * - 4 PRGs of 8 layers, about 2,200 each
-     - 8,800
+     - cycles at ``LANES`` = 1
+   * - 16 snapshots, 537 each
+     - 8,600
+   * - Lanczos run of 8 vectors
+     - 13,500
+   * - Ritz step, 8 x 8, slowest case
+     - 9,900
+   * - 4 PRGs of 8 layers, 6,000 each
+     - 24,000
    * - total, against a slot of 400,000
-     - 26,100
+     - 56,000
+
+The bench measures the whole slot on all eight partitions at once
+(``FIGURE slot_cycles``). The run records give the measured value, 49,211
+cycles in the first run at ``LANES`` = 1, well inside the slot.
+
+Size and ``LANES``
+------------------
+
+The first synthesis of the full RTL gave 128,596 cells at ``LANES`` = 1,
+160,418 at 2 and 160,159 at 3, against the plan's 26,000. We keep
+``LANES`` = 1, the value nearest the plan. The third lane adds nothing because
+the engine's own passes take one SRAM word a cycle, which feeds two lanes.
+The excess came from storage and port logic (hold multiplexers, resets on data
+registers, wide read ports) and a fully pipelined reciprocal square root, not
+from the arithmetic that the plan counted. After reworking those, the engine
+alone went from 95,053 to 45,050 cells at ``LANES`` = 1. The run records
+give the partition's count after that change, and by how much it still
+exceeds the plan.
 
 Floorplan
 ---------
