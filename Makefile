@@ -33,7 +33,7 @@ SYNTH_HASH := $(call hash,$(SYNTH_INPUTS),$(DONT_USE) $(LANES))
 SYNTH_STAMP := $(PARTITION_WORK)/stamps/synth-$(SYNTH_HASH)
 PLACE_STAMP := $(PARTITION_WORK)/stamps/place-$(call hash,$(PLACE_INPUTS),$(SYNTH_HASH))
 
-.PHONY: synth place partition unit bench bench-partition mutants early check-floorplan top-place ci
+.PHONY: synth place partition views unit bench bench-partition mutants early check-floorplan top-place ci
 
 # PARTITION
 synth: $(SYNTH_STAMP)
@@ -86,6 +86,16 @@ mutants:
 # partition views that exist by then.
 early: $(PLACE_STAMP)
 	signoff run signoff/precoder_partition.toml --early $(PLACED_ODB) --out build/signoff/early_partition
+
+# PARTITION VIEWS
+# One session a corner, because with several corners loaded the fast view gets the slow delays.
+VIEW_SOURCE ?= $(PLACED_ODB)
+views: $(PLACE_STAMP)
+	for corner in slow typical fast; do \
+	  PRC_VIEWS=1 VIEW_CORNER=$$corner VIEW_ODB=$(VIEW_SOURCE) VIEW_DIR=$(BUILD)/flow/views \
+	    VIEW_SDC=constraints/precoder_partition_func.sdc \
+	    openroad -no_init -exit -threads $(CORES) scripts/partition_views.tcl; \
+	done
 
 # TOP
 TOP_WORK := $(BUILD)/topflow/work
