@@ -65,8 +65,8 @@ Runs
 
 Each run is one ``+test=NAME`` argument, with ``+seed=N`` for the runs that
 draw random stalls and reset times. All of them run from the repository root
-with ``+period_ns=1.25`` and ``pclk`` at 10 ns. The twelve runs take about
-11 s together on RTL under Verilator.
+with ``+period_ns=1.25`` and ``pclk`` at 10 ns. The twelve runs take under
+40 s together on RTL under Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -107,16 +107,22 @@ with ``+period_ns=1.25`` and ``pclk`` at 10 ns. The twelve runs take about
        with snapshots and projected frames.
      - R4, S3, S4
    * - ``backpressure``
-     - Gaps in ``tvalid`` on both inputs and low stretches of
-       ``m_axis_prj_tready`` of up to 40 cycles, before and after a window of
-       two slots (``WINDOW_SLOTS`` = 2) with snapshots on two partitions in
-       both slots.
+     - With ``m_axis_prj_tready`` held low, partitions 0 to 3 and then 4 to 7
+       each take two frames of every PRG, the first of 8 layers and the others
+       of one or two. A third frame of one PRG per partition must then wait
+       for the oldest frame of its PRG. All frames
+       leave in order and unchanged apart from rounding. Then gaps
+       in ``tvalid`` on both inputs and low stretches of ``m_axis_prj_tready``
+       of up to 40 cycles, before and after a window of two slots
+       (``WINDOW_SLOTS`` = 2) with snapshots on two partitions in both slots.
      - R3
    * - ``malformed``
      - Short, long and one-beat weight and snapshot frames between good ones.
        ``ERR_WGT_FRAMES`` and ``ERR_SNP_FRAMES``, clearing by any write, no
        output for a dropped frame, and a subspace built only from the good
-       snapshots.
+       snapshots. Before that window, 20 or more empty windows of 64 cycles,
+       after which ``WINDOW_COUNT`` holds still with ``ENABLE`` clear and the
+       window ends still reach the partitions behind the snapshots.
      - R3
    * - ``empty_window``
      - Partition 1 has snapshots in one window and none in the next, partition
@@ -136,8 +142,12 @@ with ``+period_ns=1.25`` and ``pclk`` at 10 ns. The twelve runs take about
        leakage check, with a broadside column that must pass.
      - R2, S2
    * - ``full_rank``
-     - Twelve independent snapshots keep every ``beta`` above the breakdown
-       level, so the run keeps 8 vectors (``PART_STATUS`` ``K`` = 8).
+     - Independent snapshots on all eight partitions, 5 to 12 of them, so that
+       ``PART_STATUS`` shows varied snapshot counts, ``K`` from 6 to 8 and 5 to
+       8 kept Ritz vectors. With 9 or more snapshots every ``beta`` stays above
+       the breakdown level and the run keeps 8 vectors. ``LANCZOS_STEPS`` is
+       written to 3 while every partition is busy with its run, which must
+       still use 8.
      - R8
    * - ``near_subspace``
      - Columns at 0.6 of full scale with 88% of their energy in the subspace.

@@ -198,25 +198,40 @@ def workload():
     return case
 
 
+def fill_partitions(case, phase, partitions):
+    """Two frames of every PRG of four partitions, the first of eight layers, then a third frame of one PRG
+    of each, held back."""
+    for index in range(8):
+        for partition in partitions:
+            layers = 8 if index == 0 else 1 + case.rng.randrange(2)
+            prg = 4 * partition + index % 4
+            case.weights(phase, weight_frame(prg, [random_column(case.rng) for _ in range(layers)]))
+    for order, partition in enumerate(reversed(partitions)):
+        columns = [random_column(case.rng) for _ in range(1 + order % 2)]
+        case.weights(phase, weight_frame(4 * partition + 3, columns), hold_first=order == 0)
+
+
 def backpressure():
     case = Case("backpressure", 12)
     model = case.model
+    fill_partitions(case, 1, range(4))
+    fill_partitions(case, 2, range(4, 8))
     for prg in (3, 17, 30, 8):
         layers = 1 + case.rng.randrange(8)
-        case.weights(1, weight_frame(prg, [random_column(case.rng) for _ in range(layers)]))
+        case.weights(3, weight_frame(prg, [random_column(case.rng) for _ in range(layers)]))
     model.write(WINDOW_SLOTS, 2)
-    window_start(case, 2500, 2500)
+    window_start(case, 1400, 1400)
     channels = {2: dft_beam(5), 5: random_direction(case.rng)}
-    for phase, count in ((2, 2), (3, 1)):
+    for phase, count in ((4, 2), (5, 1)):
         for index in range(count):
             for partition, channel in channels.items():
                 case.snapshots(phase, snapshot_frame(partition, leakage_snapshot(case.rng, channel, 0.3, 0.01)))
-        model.slot_boundary(phase == 3)
-        if phase == 2:
+        model.slot_boundary(phase == 5)
+        if phase == 4:
             model.write(SLOT_CYCLES, 0xFFFFFF)
     for prg in (9, 21, 10, 2, 22, 0):
         layers = 1 + case.rng.randrange(8)
-        case.weights(4, weight_frame(prg, [random_column(case.rng) for _ in range(layers)]))
+        case.weights(6, weight_frame(prg, [random_column(case.rng) for _ in range(layers)]))
     case.check_status(1, range(8))
     case.check(1, WINDOW_COUNT)
     case.check(1, SLOT_COUNT)
@@ -256,7 +271,11 @@ def malformed():
     case.check(3, ERR_SNP_FRAMES)
     case.check(3, ERR_WGT_FRAMES)
 
-    window_start(case, 3000, 0xFFFFFF)
+    window_start(case, 64, 64)
+    model.slot_boundary(True)
+    model.write(CTRL, 0)
+
+    window_start(case, 1800, 0xFFFFFF)
     channel = random_direction(case.rng)
     case.snapshots(2, snapshot_frame(1, leakage_snapshot(case.rng, channel, 0.4, 0.0), beats=9))
     for count in range(2):
@@ -280,7 +299,7 @@ def malformed():
 def empty_window():
     case = Case("empty_window", 14)
     model = case.model
-    window_start(case, 3000, 12000)
+    window_start(case, 2300, 7000)
     first = random_direction(case.rng)
     second = dft_beam(3)
     for count in range(3):
@@ -307,13 +326,13 @@ def empty_window():
 def window_swap():
     case = Case("window_swap", 15)
     model = case.model
-    window_start(case, 3000, 16000)
+    window_start(case, 1700, 7000)
     first = random_direction(case.rng)
     second = random_direction(case.rng)
     for count in range(4):
         case.snapshots(1, snapshot_frame(0, leakage_snapshot(case.rng, first, 0.4, 0.0)))
     model.slot_boundary(True)
-    model.write(SLOT_CYCLES, 16000)
+    model.write(SLOT_CYCLES, 11000)
     for count in range(2):
         case.snapshots(2, snapshot_frame(0, leakage_snapshot(case.rng, second, 0.4, 0.0)))
     case.weights(3, weight_frame(0, [random_column(case.rng) for _ in range(8)]), either=True)
@@ -333,7 +352,7 @@ def window_swap():
 def dft_beam_case():
     case = Case("dft_beam", 16)
     model = case.model
-    window_start(case, 4000, 0xFFFFFF)
+    window_start(case, 2800, 0xFFFFFF)
     beam = dft_beam(5)
     case.channel(0, beam)
     case.channel(1, beam)
@@ -354,21 +373,30 @@ def dft_beam_case():
 def full_rank():
     case = Case("full_rank", 17)
     model = case.model
-    window_start(case, 7000, 0xFFFFFF)
-    for count in range(12):
-        vector = [complex(case.rng.gauss(0, 1), case.rng.gauss(0, 1)) * (1.0 + 0.1 * n) for n in range(32)]
-        case.snapshots(1, snapshot_frame(6, quantize(vector, 0.08 * FULL_SCALE)))
+    window_start(case, 6600, 0xFFFFFF)
+    counts = (9, 5, 12, 6, 11, 12, 12, 7)
+    for count in range(max(counts)):
+        for partition in range(8):
+            if count >= counts[partition]:
+                continue
+            vector = [complex(case.rng.gauss(0, 1), case.rng.gauss(0, 1)) * (1.0 + 0.1 * ((n + 5 * partition) % 32))
+                      for n in range(32)]
+            case.snapshots(1, snapshot_frame(partition, quantize(vector, 0.08 * FULL_SCALE)))
     model.slot_boundary(True)
-    case.weights(2, weight_frame(25, [random_column(case.rng) for _ in range(4)]))
-    case.check_status(1, [6])
-    assert len(model.partitions[6].basis) == 8, len(model.partitions[6].basis)
+    model.write(LANCZOS_STEPS, 3)
+    for partition in range(8):
+        case.weights(2, weight_frame(4 * partition + 1, [random_column(case.rng) for _ in range(2)]))
+    case.check_status(1, range(8))
+    case.check(1, LANCZOS_STEPS)
+    assert all(len(model.partitions[partition].basis) == 8 for partition in (0, 2, 4, 5, 6))
+    assert len({partition.kept for partition in model.partitions}) >= 3
     return case
 
 
 def near_subspace():
     case = Case("near_subspace", 18)
     model = case.model
-    window_start(case, 3000, 0xFFFFFF)
+    window_start(case, 1800, 0xFFFFFF)
     channel = random_direction(case.rng)
     for count in range(3):
         case.snapshots(1, snapshot_frame(7, leakage_snapshot(case.rng, channel, 0.4, 0.0)))
@@ -402,7 +430,7 @@ def near_subspace():
 def dual_pol():
     case = Case("dual_pol", 19)
     model = case.model
-    window_start(case, 4000, 0xFFFFFF)
+    window_start(case, 2600, 0xFFFFFF)
     steering = random_direction(case.rng, range(16))
     first = [z * math.sqrt(2) for z in steering[:16]] + [0j] * 16
     second = [0j] * 16 + [0.9 * z * math.sqrt(2) for z in steering[:16]]
@@ -481,7 +509,7 @@ def reset_core():
     case.check(4, ERR_SNP_FRAMES)
     assert model.err_wgt == 1 and model.err_snp == 1
 
-    window_start(case, 6000, 0xFFFFFF)
+    window_start(case, 2400, 0xFFFFFF)
     case.weights(3, interrupted)
     channel = random_direction(case.rng)
     for count in range(2):
@@ -533,7 +561,7 @@ def reset_min():
     model.reset_core()
     for address in ALL_REGISTERS:
         case.check(1, address)
-    window_start(case, 3000, 0xFFFFFF)
+    window_start(case, 1800, 0xFFFFFF)
     channel = random_direction(case.rng)
     for count in range(2):
         case.snapshots(2, snapshot_frame(2, leakage_snapshot(case.rng, channel, 0.4, 0.0)))

@@ -12,6 +12,7 @@ module precoder_top_tb;
   localparam logic [11:0] ERR_WGT_FRAMES = 12'h020;
   localparam logic [11:0] ERR_SNP_FRAMES = 12'h024;
   localparam logic [11:0] SLOT_COUNT = 12'h028;
+  localparam logic [11:0] WINDOW_COUNT = 12'h02C;
   localparam logic [11:0] PART_STATUS = 12'h040;
 
   localparam int STREAM_DEPTH = 8192;
@@ -314,6 +315,7 @@ module precoder_top_tb;
   bit monitor_on;
   bit monitor_hold;
   int ready_stall;               // percent of cycles that start a low stretch of tready
+  bit ready_hold;
   int ready_low;
   longint last_out_cycle;
   bit held_valid;
@@ -327,6 +329,7 @@ module precoder_top_tb;
     monitor_on = 0;
     monitor_hold = 0;
     ready_stall = 0;
+    ready_hold = 0;
     ready_low = 0;
     last_out_cycle = 0;
     held_valid = 0;
@@ -381,7 +384,9 @@ module precoder_top_tb;
     end
     held_valid = m_axis_prj_tvalid && !m_axis_prj_tready && rst_n;
     held_beat = seen;
-    if (ready_low > 0) begin
+    if (ready_hold) begin
+      m_axis_prj_tready <= 1'b0;
+    end else if (ready_low > 0) begin
       ready_low--;
       m_axis_prj_tready <= 1'b0;
     end else if ($urandom_range(99) < ready_stall) begin
@@ -691,31 +696,47 @@ module precoder_top_tb;
     check_regs(1);
   endtask
 
+  // Four partitions take two frames of each PRG with the output held. A third
+  // frame of a PRG then waits until the oldest of its PRG has left.
+  task automatic fill_partitions(input int phase);
+    ready_hold = 1;
+    wgt_phase = phase;
+    wait_hold(0);
+    wgt_release = 1;
+    repeat (300) @(posedge clk);
+    ready_hold = 0;
+    wait_frames(phase);
+  endtask
+
   task automatic test_backpressure();
     wgt_stall = 40;
     snp_stall = 40;
+    fill_partitions(1);
+    fill_partitions(2);
     ready_stall = 8;
-    wgt_phase = 1;
-    wait_frames(1);
+    wgt_phase = 3;
+    wait_frames(3);
 
     // a window of two slots
     apb_write(WINDOW_SLOTS, 2);
-    start_slots(2500, 2500);
-    snp_phase = 2;
-    wait_sent(1, 2);
-    check_first_beats(2, enable_early, boundary_early(1));
+    start_slots(1400, 1400);
+    snp_phase = 4;
+    wait_sent(1, 4);
+    check_first_beats(4, enable_early, boundary_early(1));
     wait_cycle(boundary_late(1));
     apb_write(SLOT_CYCLES, 32'h00FFFFFF);
-    snp_phase = 3;
-    wait_sent(1, 3);
-    check_first_beats(3, boundary_late(1), boundary_early(2));
+    snp_phase = 5;
+    wait_sent(1, 5);
+    check_first_beats(5, boundary_late(1), boundary_early(2));
     wait_cycle(boundary_late(2));
-    wgt_phase = 4;
-    wait_frames(4);
+    wgt_phase = 6;
+    wait_frames(6);
     check_regs(1);
   endtask
 
   task automatic test_malformed();
+    logic [31:0] value;
+    logic [31:0] last;
     wgt_phase = 1;
     snp_phase = 1;
     wait_sent(0, 1);
@@ -727,7 +748,20 @@ module precoder_top_tb;
     check_regs(2);
     apb_write(ERR_SNP_FRAMES, 32'hFFFFFFFF);
     check_regs(3);
-    start_slots(3000, 32'h00FFFFFF);
+
+    // more than sixteen empty windows
+    start_slots(64, 64);
+    value = 0;
+    while (value < 20)
+      apb_read(WINDOW_COUNT, value);
+    apb_write(CTRL, 0);
+    apb_read(WINDOW_COUNT, value);
+    repeat (200) @(posedge clk);
+    apb_read(WINDOW_COUNT, last);
+    if (last != value)
+      fail($sformatf("WINDOW_COUNT went on from %0d to %0d with ENABLE clear", value, last));
+
+    start_slots(1800, 32'h00FFFFFF);
     wgt_phase = 2;
     snp_phase = 2;
     wait_sent(1, 2);
@@ -738,8 +772,28 @@ module precoder_top_tb;
     check_regs(4);
   endtask
 
+  task automatic test_full_rank();
+    logic [31:0] value;
+    start_slots(6600, 32'h00FFFFFF);
+    snp_phase = 1;
+    wait_sent(1, 1);
+    check_first_beats(1, enable_early, boundary_early(1));
+    wait_cycle(boundary_late(1) + 600);
+
+    // a change of LANCZOS_STEPS during the runs
+    for (int n = 0; n < 8; n++) begin
+      apb_read(PART_STATUS + 12'(4 * n), value);
+      if (!value[8])
+        fail($sformatf("partition %0d not busy after the window end; the stimulus could not be placed", n));
+    end
+    apb_write(LANCZOS_STEPS, 3);
+    wgt_phase = 2;
+    wait_frames(2);
+    check_regs(1);
+  endtask
+
   task automatic test_empty_window();
-    start_slots(3000, 12000);
+    start_slots(2300, 7000);
     slot_start[3] = slot_start[2] + 12000;
     snp_phase = 1;
     wait_sent(1, 1);
@@ -763,17 +817,19 @@ module precoder_top_tb;
   endtask
 
   task automatic test_window_swap();
-    start_slots(3000, 16000);
-    slot_start[3] = slot_start[2] + 16000;
+    start_slots(1700, 7000);
+    slot_start[3] = slot_start[2] + 11000;
     snp_phase = 1;
     wait_sent(1, 1);
     check_first_beats(1, enable_early, boundary_early(1));
     wait_cycle(boundary_late(1));
-    apb_write(SLOT_CYCLES, 16000);
+    apb_write(SLOT_CYCLES, 11000);
     snp_phase = 2;
     wait_sent(1, 2);
 
     // projection in progress at the boundary
+    wait_cycle(boundary_early(2) - 1000);
+    wait_status(0, 4);
     wait_cycle(boundary_early(2) - 800);
     wgt_phase = 3;
     wait_cycle(boundary_early(2) - 300);
@@ -857,7 +913,7 @@ module precoder_top_tb;
     check_regs(4);
 
     // next good frames
-    start_slots(6000, 32'h00FFFFFF);
+    start_slots(2400, 32'h00FFFFFF);
     wgt_phase = 3;
     snp_phase = 3;
     wait_sent(1, 3);
@@ -1005,7 +1061,7 @@ module precoder_top_tb;
     pulse_resets(1, 1, 60.0);
     repeat (9) @(posedge pclk);
     check_regs(1);
-    start_slots(3000, 32'h00FFFFFF);
+    start_slots(1800, 32'h00FFFFFF);
     snp_phase = 2;
     wait_sent(1, 2);
     check_first_beats(2, enable_early, boundary_early(1));
@@ -1046,10 +1102,10 @@ module precoder_top_tb;
       "malformed": test_malformed();
       "empty_window": test_empty_window();
       "window_swap": test_window_swap();
-      "dft_beam": run_one_window(4000);
-      "full_rank": run_one_window(7000);
-      "near_subspace": run_one_window(3000);
-      "dual_pol": run_one_window(4000);
+      "dft_beam": run_one_window(2800);
+      "full_rank": test_full_rank();
+      "near_subspace": run_one_window(1800);
+      "dual_pol": run_one_window(2600);
       default: fatal("unknown test");
     endcase
 
