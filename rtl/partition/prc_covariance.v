@@ -37,10 +37,10 @@ module prc_covariance #(
   localparam SLOT = (LANES == 1) ? 4 : 2;
   localparam SLOT_BITS = (LANES == 1) ? 2 : 1;
   localparam [SLOT_BITS-1:0] LAST_CYCLE = {SLOT_BITS{1'b1}};
-  localparam DEPTH = SLOT + 5;
-  localparam READ_STAGE = 3;
-  localparam MERGE_STAGE = SLOT + 3;
-  localparam WRITE_STAGE = SLOT + 4;
+  localparam DEPTH = SLOT + 8;
+  localparam READ_STAGE = 4;
+  localparam MERGE_STAGE = SLOT + 4;
+  localparam WRITE_STAGE = SLOT + 7;
   localparam DIAGONAL_BASE = 8'd248;
   localparam SECOND = (LANES > 1) ? 1 : 0;   // lane of the odd diagonal entries
 
@@ -98,19 +98,56 @@ module prc_covariance #(
   end
 
   // OPERAND SELECT
+  // The vector file indexes are registered in front of its wide read
+  // multiplexers, so the operand stage runs one cycle behind the issue.
+  reg [4:0] index_x;
+  reg [4:0] index_y;
+
   always @(*) begin
-    vec_index_x = pair_i;
-    vec_index_y = pair_j;
+    index_x = pair_i;
+    index_y = pair_j;
     if (LANES == 1) begin
-      vec_index_x = issuing ? pair_j : 5'd0;
+      index_x = issuing ? pair_j : 5'd0;
     end
     if (issue_diagonal) begin
       if (LANES == 1) begin
-        vec_index_x = diagonal_base | {{(5-SLOT_BITS){1'b0}}, issue_cycle};
+        index_x = diagonal_base | {{(5-SLOT_BITS){1'b0}}, issue_cycle};
       end else begin
-        vec_index_x = diagonal_base | {{(4-SLOT_BITS){1'b0}}, issue_cycle, 1'b0};
-        vec_index_y = diagonal_base | {{(4-SLOT_BITS){1'b0}}, issue_cycle, 1'b1};
+        index_x = diagonal_base | {{(4-SLOT_BITS){1'b0}}, issue_cycle, 1'b0};
+        index_y = diagonal_base | {{(4-SLOT_BITS){1'b0}}, issue_cycle, 1'b1};
       end
+    end
+  end
+
+  reg                 operand_start;
+  reg                 operand_issuing;
+  reg                 operand_pair;
+  reg                 operand_diagonal;
+  reg [SLOT_BITS-1:0] operand_cycle;
+  reg                 operand_row_next;     // first column of a row: the next row element
+  reg                 operand_row_end;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      vec_index_x <= 5'd0;
+      vec_index_y <= 5'd0;
+      operand_start <= 1'b0;
+      operand_issuing <= 1'b0;
+      operand_pair <= 1'b0;
+      operand_diagonal <= 1'b0;
+      operand_cycle <= {SLOT_BITS{1'b0}};
+      operand_row_next <= 1'b0;
+      operand_row_end <= 1'b0;
+    end else begin
+      vec_index_x <= index_x;
+      vec_index_y <= index_y;
+      operand_start <= start;
+      operand_issuing <= issuing;
+      operand_pair <= issue_pair;
+      operand_diagonal <= issue_diagonal;
+      operand_cycle <= issue_cycle;
+      operand_row_next <= issue_pair && (pair_j == pair_i + 5'd1);
+      operand_row_end <= issue_pair && (pair_j == 5'd31);
     end
   end
 
@@ -122,12 +159,12 @@ module prc_covariance #(
   reg [31:0] next_row_element;
 
   always @(posedge clk) begin
-    if (start) begin
+    if (operand_start) begin
       row_element <= vec_data_x;
-    end else if (issue_pair && pair_j == 5'd31) begin
+    end else if (operand_row_end) begin
       row_element <= next_row_element;
     end
-    if (issue_pair && pair_j == pair_i + 5'd1) begin
+    if (operand_row_next) begin
       next_row_element <= vec_data_x;
     end
   end
@@ -152,30 +189,30 @@ module prc_covariance #(
       lane_conj_a <= {LANES{1'b1}};
       lane_conj_b <= {LANES{1'b0}};
       lane_addend <= {80*LANES{1'b0}};
-      if (issue_pair || (issuing && issue_diagonal)) begin
+      if (operand_pair || (operand_issuing && operand_diagonal)) begin
         lane_valid[0] <= 1'b1;
       end
-      if (LANES > 1 && issuing && issue_diagonal) begin
+      if (LANES > 1 && operand_issuing && operand_diagonal) begin
         lane_valid[SECOND] <= 1'b1;
       end
     end
   end
 
   // Operands and tags matter only with a valid, so they load every cycle.
-  wire [1:0] cycle_2 = issue_cycle;
+  wire [1:0] cycle_2 = operand_cycle;
   integer l;
   always @(posedge clk) begin
-    lane_a[35:0] <= widen((LANES == 1 && !issue_diagonal) ? row_element : vec_data_x);
-    lane_b[35:0] <= widen(issue_diagonal ? vec_data_x : vec_data_y);
+    lane_a[35:0] <= widen((LANES == 1 && !operand_diagonal) ? row_element : vec_data_x);
+    lane_b[35:0] <= widen(operand_diagonal ? vec_data_x : vec_data_y);
     if (LANES == 1) begin
-      lane_tag[7:0] <= {6'd0, issue_diagonal ? cycle_2 : {1'b0, cycle_2[0]}};
+      lane_tag[7:0] <= {6'd0, operand_diagonal ? cycle_2 : {1'b0, cycle_2[0]}};
     end else begin
-      lane_tag[7:0] <= {6'd0, issue_diagonal ? {cycle_2[0], 1'b0} : {1'b0, cycle_2[0]}};
+      lane_tag[7:0] <= {6'd0, operand_diagonal ? {cycle_2[0], 1'b0} : {1'b0, cycle_2[0]}};
     end
     for (l = 1; l < LANES; l = l + 1) begin
       lane_a[36*l +: 36] <= (l == 1) ? widen(vec_data_y) : 36'd0;
       lane_b[36*l +: 36] <= (l == 1) ? widen(vec_data_y) : 36'd0;
-      lane_tag[8*l +: 8] <= (l == 1) ? {6'd0, issue_cycle[0], 1'b1} : 8'd0;
+      lane_tag[8*l +: 8] <= (l == 1) ? {6'd0, operand_cycle[0], 1'b1} : 8'd0;
     end
   end
 
@@ -244,8 +281,8 @@ module prc_covariance #(
 
   // With one lane the other words run on the two-cycle timing, so they merge
   // and write two stages earlier than the diagonal words that follow them.
-  localparam PAIR_MERGE_STAGE = (LANES == 1) ? 5 : MERGE_STAGE;
-  localparam PAIR_WRITE_STAGE = (LANES == 1) ? 6 : WRITE_STAGE;
+  localparam PAIR_MERGE_STAGE = (LANES == 1) ? 6 : MERGE_STAGE;
+  localparam PAIR_WRITE_STAGE = (LANES == 1) ? 9 : WRITE_STAGE;
 
   wire       merge_pair = stage_valid[PAIR_MERGE_STAGE] && (stage_word[PAIR_MERGE_STAGE] < DIAGONAL_BASE);
   wire       merge_diagonal = stage_valid[MERGE_STAGE] && (stage_word[MERGE_STAGE] >= DIAGONAL_BASE);
@@ -254,54 +291,94 @@ module prc_covariance #(
   wire       read_now = stage_valid[READ_STAGE] && !first_q;
   wire       merge_now = merge_pair || merge_diagonal;
   wire       write_now = write_pair || write_diagonal;
-  wire [7:0] merge_word = merge_pair ? stage_word[PAIR_MERGE_STAGE] : stage_word[MERGE_STAGE];
   wire [7:0] write_word = write_pair ? stage_word[PAIR_WRITE_STAGE] : stage_word[WRITE_STAGE];
 
   // SATURATING MERGE
+  // The merge takes two cycles, the sums at the merge stage and the
+  // saturation in the next. The write then waits one more cycle, so that
+  // writes stay on the other cycle parity than the reads.
   wire [127:0] old_word = first_q ? 128'd0 : cov_rdata;
 
-  function [31:0] saturate_sum;
+  function [33:0] extend_sum;
     input [31:0] old_value;
     input [32:0] term;
-    reg   [33:0] sum;
+    input        diagonal;     // diagonal entries are unsigned
     begin
-      sum = {{2{old_value[31]}}, old_value} + {term[32], term};
-      if (sum[33:31] == 3'b000 || sum[33:31] == 3'b111) begin
-        saturate_sum = sum[31:0];
+      extend_sum = {{2{old_value[31] & ~diagonal}}, old_value} + {term[32] & ~diagonal, term};
+    end
+  endfunction
+
+  function [31:0] saturate;
+    input [33:0] sum;
+    input        diagonal;
+    begin
+      if (diagonal) begin
+        saturate = (sum[33:31] == 3'b000) ? sum[31:0] : 32'h7fff_ffff;
+      end else if (sum[33:31] == 3'b000 || sum[33:31] == 3'b111) begin
+        saturate = sum[31:0];
       end else if (sum[33]) begin
-        saturate_sum = 32'h8000_0000;
+        saturate = 32'h8000_0000;
       end else begin
-        saturate_sum = 32'h7fff_ffff;
+        saturate = 32'h7fff_ffff;
       end
     end
   endfunction
 
-  function [31:0] saturate_diagonal;
-    input [31:0] old_value;
-    input [32:0] term;
-    reg   [33:0] sum;
-    begin
-      sum = {2'b00, old_value} + {1'b0, term};
-      if (sum[33:31] == 3'b000) begin
-        saturate_diagonal = sum[31:0];
-      end else begin
-        saturate_diagonal = 32'h7fff_ffff;
-      end
-    end
-  endfunction
+  // The kind of the merging word is taken a cycle ahead, one copy for each
+  // quarter of the word. Each copy has its own kept always block, so that
+  // synthesis does not merge them.
+  wire       pair_ahead = stage_valid[PAIR_MERGE_STAGE-1] && (stage_word[PAIR_MERGE_STAGE-1] < DIAGONAL_BASE);
+  wire       diagonal_ahead = !pair_ahead && (stage_word[MERGE_STAGE-1] >= DIAGONAL_BASE);
+  wire [3:0] merge_diagonal_quarter;
 
-  reg [127:0] merged;
-  always @(*) begin
-    if (merge_word >= DIAGONAL_BASE) begin
-      merged[31:0] = saturate_diagonal(old_word[31:0], term_re[0 +: 33]);
-      merged[63:32] = saturate_diagonal(old_word[63:32], term_re[33 +: 33]);
-      merged[95:64] = saturate_diagonal(old_word[95:64], term_re[66 +: 33]);
-      merged[127:96] = saturate_diagonal(old_word[127:96], term_re[99 +: 33]);
+  genvar k;
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : g_quarter
+      reg diagonal;
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          diagonal <= 1'b0;
+        end else begin
+          diagonal <= diagonal_ahead;
+        end
+      end
+
+      assign merge_diagonal_quarter[k] = diagonal;
+    end
+  endgenerate
+
+  reg  [135:0] sums;
+  reg  [3:0]   sum_diagonal;
+  reg          saturate_now;
+  wire         sum_clk;
+
+  prc_icg u_sum_gate (
+    .clk         (clk),
+    .enable      (merge_now | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (sum_clk)
+  );
+
+  always @(posedge sum_clk) begin
+    if (!rst_n) begin
+      sums <= 136'd0;
+      sum_diagonal <= 4'd0;
     end else begin
-      merged[31:0] = saturate_sum(old_word[31:0], term_re[0 +: 33]);
-      merged[63:32] = saturate_sum(old_word[63:32], term_im[0 +: 33]);
-      merged[95:64] = saturate_sum(old_word[95:64], term_re[33 +: 33]);
-      merged[127:96] = saturate_sum(old_word[127:96], term_im[33 +: 33]);
+      sums[0 +: 34] <= extend_sum(old_word[31:0], term_re[0 +: 33], merge_diagonal_quarter[0]);
+      sums[34 +: 34] <= extend_sum(old_word[63:32], merge_diagonal_quarter[1] ? term_re[33 +: 33] : term_im[0 +: 33], merge_diagonal_quarter[1]);
+      sums[68 +: 34] <= extend_sum(old_word[95:64], merge_diagonal_quarter[2] ? term_re[66 +: 33] : term_re[33 +: 33], merge_diagonal_quarter[2]);
+      sums[102 +: 34] <= extend_sum(old_word[127:96], merge_diagonal_quarter[3] ? term_re[99 +: 33] : term_im[33 +: 33], merge_diagonal_quarter[3]);
+      sum_diagonal <= merge_diagonal_quarter;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      saturate_now <= 1'b0;
+    end else begin
+      saturate_now <= merge_now;
     end
   end
 
@@ -310,13 +387,20 @@ module prc_covariance #(
 
   prc_icg u_write_data_gate (
     .clk         (clk),
-    .enable      (merge_now | ~rst_n),
+    .enable      (saturate_now | ~rst_n),
     .test_enable (scan_en),
     .gclk        (write_data_clk)
   );
 
   always @(posedge write_data_clk) begin
-    write_data <= rst_n ? merged : 128'd0;
+    if (!rst_n) begin
+      write_data <= 128'd0;
+    end else begin
+      write_data[31:0] <= saturate(sums[0 +: 34], sum_diagonal[0]);
+      write_data[63:32] <= saturate(sums[34 +: 34], sum_diagonal[1]);
+      write_data[95:64] <= saturate(sums[68 +: 34], sum_diagonal[2]);
+      write_data[127:96] <= saturate(sums[102 +: 34], sum_diagonal[3]);
+    end
   end
 
   assign cov_wdata = write_data;

@@ -2,6 +2,7 @@
 module prc_egress (
   input              clk,
   input              rst_n,
+  input              rst_data_n,
 
   input              read_valid,
   input        [8:0] read_entry,      // {bank, user}
@@ -91,7 +92,7 @@ module prc_egress (
   assign load = (buffer_count != 3'd0) & (~out_valid | out_ready);
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_data_n) begin
       buffer_data <= 512'd0;
       buffer_tag <= {4*TAG_WIDTH{1'b0}};
     end else begin
@@ -126,18 +127,24 @@ module prc_egress (
   always @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_data <= 128'd0;
       out_user <= 8'd0;
       out_last <= 1'b0;
       out_bank <= 1'b0;
     end else if (load) begin
       out_valid <= 1'b1;
-      out_data <= buffer_data[128*buffer_head +: 128];
       out_user <= buffer_tag[TAG_WIDTH*buffer_head +: 8];
       out_last <= buffer_tag[TAG_WIDTH*buffer_head + 8];
       out_bank <= buffer_tag[TAG_WIDTH*buffer_head + 9];
     end else if (take) begin
       out_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_data_n) begin
+      out_data <= 128'd0;
+    end else if (load) begin
+      out_data <= buffer_data[128*buffer_head +: 128];
     end
   end
 

@@ -48,6 +48,60 @@ module prc_engine #(
   // The engine's own passes use at most two lanes: one SRAM word a cycle feeds two.
   localparam PORTS = (LANES >= 2) ? 2 : 1;
 
+  // RESET COPIES
+  // One register per unit below the engine's input copy, so that every flop
+  // of the partition leaves reset on the same edge. Each copy has its own
+  // kept always block: a keep on the register alone lets synthesis merge the
+  // copies into one flop, which would drive the whole engine again.
+  reg rst_control_n;
+  reg rst_covariance_n;
+  reg rst_lanczos_n;
+  reg rst_ritz_n;
+  reg rst_projector_n;
+  reg rst_rsqrt_n;
+  reg rst_wfile_n;
+  reg rst_vector_n;
+
+  (* keep *)
+  always @(posedge clk) begin
+    rst_control_n <= rst_n;
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    rst_covariance_n <= rst_n;
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    rst_lanczos_n <= rst_n;
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    rst_ritz_n <= rst_n;
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    rst_projector_n <= rst_n;
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    rst_rsqrt_n <= rst_n;
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    rst_wfile_n <= rst_n;
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    rst_vector_n <= rst_n;
+  end
+
   localparam OWNER_NONE       = 3'd0;
   localparam OWNER_COVARIANCE = 3'd1;
   localparam OWNER_LANCZOS    = 3'd2;
@@ -83,8 +137,168 @@ module prc_engine #(
   assign status_vectors = vectors_q;
   assign status_rank = kept_q;
 
+  // OWNER SELECTS
+  // The owner's next value also loads one-hot copies next to each multiplexer
+  // that it steers, so the wide selects start at flops. Like the reset copies,
+  // each copy has its own kept always block.
+  reg [2:0] owner_next;
+  reg       active_bank_next;
+
+  always @(*) begin
+    owner_next = owner;
+    active_bank_next = active_bank;
+    case (owner)
+      OWNER_NONE: begin
+        if (cmd_snapshot) begin
+          owner_next = OWNER_COVARIANCE;
+        end else if (cmd_run) begin
+          active_bank_next = ~active_bank;
+          if (!run_empty) begin
+            owner_next = OWNER_LANCZOS;
+          end
+        end else if (cmd_project) begin
+          owner_next = OWNER_PROJECTOR;
+        end
+      end
+      OWNER_COVARIANCE: begin
+        if (covariance_done) begin
+          owner_next = OWNER_NONE;
+        end
+      end
+      OWNER_LANCZOS: begin
+        if (lanczos_done) begin
+          owner_next = (lanczos_vectors == 4'd0) ? OWNER_NONE : OWNER_RITZ;
+        end
+      end
+      OWNER_RITZ: begin
+        if (ritz_done) begin
+          owner_next = OWNER_NONE;
+        end
+      end
+      OWNER_PROJECTOR: begin
+        if (projector_done) begin
+          owner_next = OWNER_NONE;
+        end
+      end
+      default: begin
+        owner_next = OWNER_NONE;
+      end
+    endcase
+  end
+
+  reg rsqrt_lanczos;
+  reg rsqrt_ritz;
+  reg rsqrt_projector;
+  reg wfile_read_projector;
+  reg wfile_read_lanczos;
+  reg wfile_write_projector;
+  reg wfile_write_lanczos;
+  reg vector_covariance;
+  reg cov_read_bank;      // bank read by the unit that owns the engine
+  reg basis_projector;
+  reg weight_projector;
+
+  (* keep *)
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_control_n) begin
+      rsqrt_lanczos <= 1'b0;
+    end else begin
+      rsqrt_lanczos <= (owner_next == OWNER_LANCZOS);
+    end
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    if (!rst_control_n) begin
+      rsqrt_ritz <= 1'b0;
+    end else begin
+      rsqrt_ritz <= (owner_next == OWNER_RITZ);
+    end
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    if (!rst_control_n) begin
+      rsqrt_projector <= 1'b0;
+    end else begin
+      rsqrt_projector <= (owner_next == OWNER_PROJECTOR);
+    end
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    if (!rst_control_n) begin
+      wfile_read_projector <= 1'b0;
+    end else begin
+      wfile_read_projector <= (owner_next == OWNER_PROJECTOR);
+    end
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    if (!rst_control_n) begin
+      wfile_read_lanczos <= 1'b1;
+    end else begin
+      wfile_read_lanczos <= (owner_next != OWNER_PROJECTOR);
+    end
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    if (!rst_control_n) begin
+      wfile_write_projector <= 1'b0;
+    end else begin
+      wfile_write_projector <= (owner_next == OWNER_PROJECTOR);
+    end
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    if (!rst_control_n) begin
+      wfile_write_lanczos <= 1'b0;
+    end else begin
+      wfile_write_lanczos <= (owner_next == OWNER_LANCZOS);
+    end
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    if (!rst_control_n) begin
+      vector_covariance <= 1'b0;
+    end else begin
+      vector_covariance <= (owner_next == OWNER_COVARIANCE);
+    end
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    if (!rst_control_n) begin
+      cov_read_bank <= 1'b0;
+    end else begin
+      cov_read_bank <= (owner_next == OWNER_COVARIANCE) ^ active_bank_next;
+    end
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    if (!rst_control_n) begin
+      basis_projector <= 1'b0;
+    end else begin
+      basis_projector <= (owner_next == OWNER_PROJECTOR);
+    end
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    if (!rst_control_n) begin
+      weight_projector <= 1'b0;
+    end else begin
+      weight_projector <= (owner_next == OWNER_PROJECTOR);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_control_n) begin
       owner <= OWNER_NONE;
       active_bank <= 1'b0;
       covariance_start <= 1'b0;
@@ -103,6 +317,8 @@ module prc_engine #(
       kept_q <= 4'd0;
       done <= 1'b0;
     end else begin
+      owner <= owner_next;
+      active_bank <= active_bank_next;
       covariance_start <= 1'b0;
       lanczos_start <= 1'b0;
       ritz_start <= 1'b0;
@@ -111,12 +327,10 @@ module prc_engine #(
       case (owner)
         OWNER_NONE: begin
           if (cmd_snapshot) begin
-            owner <= OWNER_COVARIANCE;
             covariance_start <= 1'b1;
             first_q <= snap_first;
             shift_q <= cov_shift;
           end else if (cmd_run) begin
-            active_bank <= ~active_bank;
             steps_q <= lanczos_steps;
             breakdown_q <= breakdown_level;
             null_q <= null_level;
@@ -125,11 +339,9 @@ module prc_engine #(
               kept_q <= 4'd0;
               done <= 1'b1;
             end else begin
-              owner <= OWNER_LANCZOS;
               lanczos_start <= 1'b1;
             end
           end else if (cmd_project) begin
-            owner <= OWNER_PROJECTOR;
             projector_start <= 1'b1;
             bank_q <= proj_bank;
             prg_q <= proj_prg;
@@ -138,7 +350,6 @@ module prc_engine #(
         end
         OWNER_COVARIANCE: begin
           if (covariance_done) begin
-            owner <= OWNER_NONE;
             done <= 1'b1;
           end
         end
@@ -147,10 +358,8 @@ module prc_engine #(
             vectors_q <= lanczos_vectors;
             if (lanczos_vectors == 4'd0) begin
               kept_q <= 4'd0;
-              owner <= OWNER_NONE;
               done <= 1'b1;
             end else begin
-              owner <= OWNER_RITZ;
               ritz_start <= 1'b1;
             end
           end
@@ -158,18 +367,15 @@ module prc_engine #(
         OWNER_RITZ: begin
           if (ritz_done) begin
             kept_q <= ritz_kept;
-            owner <= OWNER_NONE;
             done <= 1'b1;
           end
         end
         OWNER_PROJECTOR: begin
           if (projector_done) begin
-            owner <= OWNER_NONE;
             done <= 1'b1;
           end
         end
         default: begin
-          owner <= OWNER_NONE;
         end
       endcase
     end
@@ -213,83 +419,158 @@ module prc_engine #(
   wire [8*LANES-1:0]  pj_lane_tag;
 
   // LANE INPUT SELECT
-  reg [LANES-1:0]    lane_valid;
-  reg [2*LANES-1:0]  lane_op;
-  reg [LANES-1:0]    lane_conj_a;
-  reg [LANES-1:0]    lane_conj_b;
-  reg [36*LANES-1:0] lane_a;
-  reg [36*LANES-1:0] lane_b;
-  reg [80*LANES-1:0] lane_addend;
-  reg [8*LANES-1:0]  lane_tag;
+  // Each lane has its own one-hot selects, one set for the multiplier
+  // operands and one for the rest, so that the select fan-out stays small
+  // in front of the Booth stage.
+  wire [LANES-1:0]    lane_valid;
+  wire [2*LANES-1:0]  lane_op;
+  wire [LANES-1:0]    lane_conj_a;
+  wire [LANES-1:0]    lane_conj_b;
+  wire [36*LANES-1:0] lane_a;
+  wire [36*LANES-1:0] lane_b;
+  wire [80*LANES-1:0] lane_addend;
+  wire [8*LANES-1:0]  lane_tag;
+  wire [LANES-1:0]    rst_lane_n;
 
-  always @(*) begin
-    case (owner)
-      OWNER_COVARIANCE: begin
-        lane_valid = cv_lane_valid;
-        lane_op = cv_lane_op;
-        lane_conj_a = cv_lane_conj_a;
-        lane_conj_b = cv_lane_conj_b;
-        lane_a = cv_lane_a;
-        lane_b = cv_lane_b;
-        lane_addend = cv_lane_addend;
-        lane_tag = cv_lane_tag;
+  genvar g;
+  generate
+    for (g = 0; g < LANES; g = g + 1) begin : g_select
+      reg operand_covariance;
+      reg operand_lanczos;
+      reg operand_ritz;
+      reg operand_projector;
+      reg control_covariance;
+      reg control_lanczos;
+      reg control_ritz;
+      reg control_projector;
+      reg rst_copy_n;
+
+      (* keep *)
+      always @(posedge clk) begin
+        rst_copy_n <= rst_n;
       end
-      OWNER_LANCZOS: begin
-        lane_valid = lz_lane_valid;
-        lane_op = lz_lane_op;
-        lane_conj_a = lz_lane_conj_a;
-        lane_conj_b = lz_lane_conj_b;
-        lane_a = lz_lane_a;
-        lane_b = lz_lane_b;
-        lane_addend = lz_lane_addend;
-        lane_tag = lz_lane_tag;
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (!rst_control_n) begin
+          operand_covariance <= 1'b0;
+        end else begin
+          operand_covariance <= (owner_next == OWNER_COVARIANCE);
+        end
       end
-      OWNER_RITZ: begin
-        lane_valid = rz_lane_valid;
-        lane_op = rz_lane_op;
-        lane_conj_a = rz_lane_conj_a;
-        lane_conj_b = rz_lane_conj_b;
-        lane_a = rz_lane_a;
-        lane_b = rz_lane_b;
-        lane_addend = rz_lane_addend;
-        lane_tag = rz_lane_tag;
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (!rst_control_n) begin
+          operand_lanczos <= 1'b0;
+        end else begin
+          operand_lanczos <= (owner_next == OWNER_LANCZOS);
+        end
       end
-      OWNER_PROJECTOR: begin
-        lane_valid = pj_lane_valid;
-        lane_op = pj_lane_op;
-        lane_conj_a = pj_lane_conj_a;
-        lane_conj_b = pj_lane_conj_b;
-        lane_a = pj_lane_a;
-        lane_b = pj_lane_b;
-        lane_addend = pj_lane_addend;
-        lane_tag = pj_lane_tag;
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (!rst_control_n) begin
+          operand_ritz <= 1'b0;
+        end else begin
+          operand_ritz <= (owner_next == OWNER_RITZ);
+        end
       end
-      default: begin
-        lane_valid = {LANES{1'b0}};
-        lane_op = {2*LANES{1'b0}};
-        lane_conj_a = {LANES{1'b0}};
-        lane_conj_b = {LANES{1'b0}};
-        lane_a = {36*LANES{1'b0}};
-        lane_b = {36*LANES{1'b0}};
-        lane_addend = {80*LANES{1'b0}};
-        lane_tag = {8*LANES{1'b0}};
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (!rst_control_n) begin
+          operand_projector <= 1'b0;
+        end else begin
+          operand_projector <= (owner_next == OWNER_PROJECTOR);
+        end
       end
-    endcase
-  end
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (!rst_control_n) begin
+          control_covariance <= 1'b0;
+        end else begin
+          control_covariance <= (owner_next == OWNER_COVARIANCE);
+        end
+      end
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (!rst_control_n) begin
+          control_lanczos <= 1'b0;
+        end else begin
+          control_lanczos <= (owner_next == OWNER_LANCZOS);
+        end
+      end
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (!rst_control_n) begin
+          control_ritz <= 1'b0;
+        end else begin
+          control_ritz <= (owner_next == OWNER_RITZ);
+        end
+      end
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (!rst_control_n) begin
+          control_projector <= 1'b0;
+        end else begin
+          control_projector <= (owner_next == OWNER_PROJECTOR);
+        end
+      end
+
+      assign rst_lane_n[g] = rst_copy_n;
+
+      assign lane_a[36*g +: 36] = ({36{operand_covariance}} & cv_lane_a[36*g +: 36])
+                                | ({36{operand_lanczos}} & lz_lane_a[36*g +: 36])
+                                | ({36{operand_ritz}} & rz_lane_a[36*g +: 36])
+                                | ({36{operand_projector}} & pj_lane_a[36*g +: 36]);
+      assign lane_b[36*g +: 36] = ({36{operand_covariance}} & cv_lane_b[36*g +: 36])
+                                | ({36{operand_lanczos}} & lz_lane_b[36*g +: 36])
+                                | ({36{operand_ritz}} & rz_lane_b[36*g +: 36])
+                                | ({36{operand_projector}} & pj_lane_b[36*g +: 36]);
+      assign lane_valid[g] = (control_covariance & cv_lane_valid[g])
+                           | (control_lanczos & lz_lane_valid[g])
+                           | (control_ritz & rz_lane_valid[g])
+                           | (control_projector & pj_lane_valid[g]);
+      assign lane_op[2*g +: 2] = ({2{control_covariance}} & cv_lane_op[2*g +: 2])
+                               | ({2{control_lanczos}} & lz_lane_op[2*g +: 2])
+                               | ({2{control_ritz}} & rz_lane_op[2*g +: 2])
+                               | ({2{control_projector}} & pj_lane_op[2*g +: 2]);
+      assign lane_conj_a[g] = (control_covariance & cv_lane_conj_a[g])
+                            | (control_lanczos & lz_lane_conj_a[g])
+                            | (control_ritz & rz_lane_conj_a[g])
+                            | (control_projector & pj_lane_conj_a[g]);
+      assign lane_conj_b[g] = (control_covariance & cv_lane_conj_b[g])
+                            | (control_lanczos & lz_lane_conj_b[g])
+                            | (control_ritz & rz_lane_conj_b[g])
+                            | (control_projector & pj_lane_conj_b[g]);
+      assign lane_addend[80*g +: 80] = ({80{control_covariance}} & cv_lane_addend[80*g +: 80])
+                                     | ({80{control_lanczos}} & lz_lane_addend[80*g +: 80])
+                                     | ({80{control_ritz}} & rz_lane_addend[80*g +: 80])
+                                     | ({80{control_projector}} & pj_lane_addend[80*g +: 80]);
+      assign lane_tag[8*g +: 8] = ({8{control_covariance}} & cv_lane_tag[8*g +: 8])
+                                | ({8{control_lanczos}} & lz_lane_tag[8*g +: 8])
+                                | ({8{control_ritz}} & rz_lane_tag[8*g +: 8])
+                                | ({8{control_projector}} & pj_lane_tag[8*g +: 8]);
+    end
+  endgenerate
 
   // MAC LANES
   wire [LANES-1:0]    lane_out_valid;
   wire [80*LANES-1:0] lane_out_result;
   wire [8*LANES-1:0]  lane_out_tag;
 
-  genvar g;
   generate
     for (g = 0; g < LANES; g = g + 1) begin : g_lane
       reg  [2:0] activity;     // inputs of the last three cycles still in the pipeline
       wire       lane_clk;
 
       always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_lane_n[g]) begin
           activity <= 3'd0;
         end else begin
           activity <= {activity[1:0], lane_valid[g]};
@@ -298,14 +579,14 @@ module prc_engine #(
 
       prc_icg u_lane_gate (
         .clk         (clk),
-        .enable      (lane_valid[g] | (|activity) | ~rst_n),
+        .enable      (lane_valid[g] | (|activity) | ~rst_lane_n[g]),
         .test_enable (scan_en),
         .gclk        (lane_clk)
       );
 
       prc_mac_lane u_lane (
         .clk        (lane_clk),
-        .rst_n      (rst_n),
+        .rst_n      (rst_lane_n[g]),
         .in_valid   (lane_valid[g]),
         .in_op      (lane_op[2*g +: 2]),
         .in_conj_a  (lane_conj_a[g]),
@@ -333,32 +614,16 @@ module prc_engine #(
   wire [5:0]  rs_s;
   wire [17:0] rs_m18;
 
-  reg         rs_valid;
-  reg  [47:0] rs_x;
-  always @(*) begin
-    case (owner)
-      OWNER_LANCZOS: begin
-        rs_valid = lz_rs_valid;
-        rs_x = lz_rs_x;
-      end
-      OWNER_RITZ: begin
-        rs_valid = rz_rs_valid;
-        rs_x = rz_rs_x;
-      end
-      OWNER_PROJECTOR: begin
-        rs_valid = pj_rs_valid;
-        rs_x = pj_rs_x;
-      end
-      default: begin
-        rs_valid = 1'b0;
-        rs_x = 48'd0;
-      end
-    endcase
-  end
+  wire        rs_valid = (rsqrt_lanczos & lz_rs_valid)
+                       | (rsqrt_ritz & rz_rs_valid)
+                       | (rsqrt_projector & pj_rs_valid);
+  wire [47:0] rs_x = ({48{rsqrt_lanczos}} & lz_rs_x)
+                   | ({48{rsqrt_ritz}} & rz_rs_x)
+                   | ({48{rsqrt_projector}} & pj_rs_x);
 
   prc_rsqrt u_rsqrt (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_rsqrt_n),
     .in_valid  (rs_valid),
     .in_x      (rs_x),
     .out_valid (rs_out_valid),
@@ -377,8 +642,6 @@ module prc_engine #(
   wire [4:0]          pj_wf_wr_index;
   wire [79:0]         pj_wf_wr_data;
 
-  wire                projecting = (owner == OWNER_PROJECTOR);
-  wire                running = (owner == OWNER_LANCZOS);
   wire [5*PORTS-1:0]  wf_rd_index;
   wire [80*PORTS-1:0] wf_rd_data;
   wire [PORTS-1:0]    wf_wr_enable;
@@ -387,17 +650,24 @@ module prc_engine #(
 
   // The projector shares port 0. Lane results of the Ritz step carry their own
   // tags, so Lanczos writes are taken only while the run owns the lanes.
+  wire [4:0]  port_read_index = ({5{wfile_read_projector}} & pj_wf_rd_index)
+                              | ({5{wfile_read_lanczos}} & lz_wf_rd_index[4:0]);
+  wire        port_write_enable = (wfile_write_projector & pj_wf_we)
+                                | (wfile_write_lanczos & lz_wf_wr_enable[0]);
+  wire [4:0]  port_write_index = wfile_write_projector ? pj_wf_wr_index : lz_wf_wr_index[4:0];
+  wire [79:0] port_write_data = wfile_write_projector ? pj_wf_wr_data : lz_wf_wr_data[79:0];
+
   generate
     if (PORTS == 2) begin : g_wfile_ports
-      assign wf_rd_index = {lz_wf_rd_index[9:5], projecting ? pj_wf_rd_index : lz_wf_rd_index[4:0]};
-      assign wf_wr_enable = {lz_wf_wr_enable[1] & running, projecting ? pj_wf_we : (lz_wf_wr_enable[0] & running)};
-      assign wf_wr_index = {lz_wf_wr_index[9:5], projecting ? pj_wf_wr_index : lz_wf_wr_index[4:0]};
-      assign wf_wr_data = {lz_wf_wr_data[159:80], projecting ? pj_wf_wr_data : lz_wf_wr_data[79:0]};
+      assign wf_rd_index = {lz_wf_rd_index[9:5], port_read_index};
+      assign wf_wr_enable = {lz_wf_wr_enable[1] & wfile_write_lanczos, port_write_enable};
+      assign wf_wr_index = {lz_wf_wr_index[9:5], port_write_index};
+      assign wf_wr_data = {lz_wf_wr_data[159:80], port_write_data};
     end else begin : g_wfile_port
-      assign wf_rd_index = projecting ? pj_wf_rd_index : lz_wf_rd_index;
-      assign wf_wr_enable = projecting ? pj_wf_we : (lz_wf_wr_enable & running);
-      assign wf_wr_index = projecting ? pj_wf_wr_index : lz_wf_wr_index;
-      assign wf_wr_data = projecting ? pj_wf_wr_data : lz_wf_wr_data;
+      assign wf_rd_index = port_read_index;
+      assign wf_wr_enable = port_write_enable;
+      assign wf_wr_index = port_write_index;
+      assign wf_wr_data = port_write_data;
     end
   endgenerate
 
@@ -405,7 +675,7 @@ module prc_engine #(
     .PORTS (PORTS)
   ) u_wfile (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_wfile_n),
     .scan_en   (scan_en),
     .rd_index  (wf_rd_index),
     .rd_data   (wf_rd_data),
@@ -427,22 +697,21 @@ module prc_engine #(
 
   // The snapshot is copied at its command, so the shell may refill its register.
   wire snapshot_load = idle & cmd_snapshot;
-  wire covariance_owner = (owner == OWNER_COVARIANCE);
 
   prc_vector_file #(
     .PORTS (PORTS)
   ) u_vector_file (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_vector_n),
     .scan_en    (scan_en),
     .load       (snapshot_load),
     .load_data  (snap_vector),
     .wr_enable  (lz_vec_wr_enable),
     .wr_index   (lz_vec_wr_index),
     .wr_data    (lz_vec_wr_data),
-    .rd_index_x (covariance_owner ? cv_vec_index_x : lz_vec_index_x),
+    .rd_index_x (vector_covariance ? cv_vec_index_x : lz_vec_index_x),
     .rd_data_x  (vec_data_x),
-    .rd_index_y (covariance_owner ? cv_vec_index_y : lz_vec_index_y),
+    .rd_index_y (vector_covariance ? cv_vec_index_y : lz_vec_index_y),
     .rd_data_y  (vec_data_y)
   );
 
@@ -455,7 +724,7 @@ module prc_engine #(
   wire [7:0]   lz_cov_addr;
 
   // The snapshot reads the shadow bank and the run the active one, never both at once.
-  wire [127:0] cov_rdata = (covariance_owner ^ active_bank) ? cov1_rdata : cov0_rdata;
+  wire [127:0] cov_rdata = cov_read_bank ? cov1_rdata : cov0_rdata;
 
   assign cov0_ce = active_bank ? cv_cov_ce : lz_cov_ce;
   assign cov0_we = active_bank ? cv_cov_we : 1'b0;
@@ -470,7 +739,7 @@ module prc_engine #(
     .LANES (LANES)
   ) u_covariance (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_covariance_n),
     .scan_en         (scan_en),
     .start           (covariance_start),
     .first           (first_q),
@@ -511,7 +780,7 @@ module prc_engine #(
     .PORTS (PORTS)
   ) u_lanczos (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_lanczos_n),
     .scan_en         (scan_en),
     .start           (lanczos_start),
     .steps           (steps_q),
@@ -566,7 +835,7 @@ module prc_engine #(
     .LANES (LANES)
   ) u_ritz (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_ritz_n),
     .scan_en         (scan_en),
     .start           (ritz_start),
     .k               (vectors_q),
@@ -607,7 +876,7 @@ module prc_engine #(
     .LANES (LANES)
   ) u_projector (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_projector_n),
     .scan_en         (scan_en),
     .start           (projector_start),
     .prg             (prg_q),
@@ -649,14 +918,14 @@ module prc_engine #(
   );
 
   // BASIS AND WEIGHT PORTS
-  assign bs_ce = projecting ? pj_bs_ce : lz_bs_ce;
-  assign bs_we = projecting ? 1'b0 : lz_bs_we;
-  assign bs_addr = projecting ? pj_bs_addr : lz_bs_addr;
+  assign bs_ce = basis_projector ? pj_bs_ce : lz_bs_ce;
+  assign bs_we = basis_projector ? 1'b0 : lz_bs_we;
+  assign bs_addr = basis_projector ? pj_bs_addr : lz_bs_addr;
   assign bs_wdata = lz_bs_wdata;
 
-  assign wgt_ce = projecting & pj_wg_ce;
+  assign wgt_ce = weight_projector & pj_wg_ce;
   assign wgt_bank = bank_q;
-  assign wgt_we = projecting & pj_wg_we;
+  assign wgt_we = weight_projector & pj_wg_we;
   assign wgt_addr = pj_wg_addr;
   assign wgt_wdata = pj_wg_wdata;
 

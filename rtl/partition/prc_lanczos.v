@@ -702,23 +702,40 @@ module prc_lanczos #(
   end
 
   // W FILE AND VECTOR FILE PORTS
-  reg [4:0] beat_element [0:1];
+  // Both calls of element_index stay in one block: its variables are static.
+  wire [4:0] beat_next = count[4:0] - 5'd1;
+  reg  [4:0] beat_element [0:1];
+  reg  [4:0] next_element [0:1];
   always @(*) begin
     beat_element[0] = element_index(beat, 0);
     beat_element[1] = element_index(beat, 1);
+    next_element[0] = element_index(beat_next, 0);
+    next_element[1] = element_index(beat_next, 1);
   end
 
-  always @(*) begin
-    vec_index_x = (PORTS == 1 && !operand_column) ? operand_j : operand_i;
-    vec_index_y = operand_j;
-    for (l = 0; l < PORTS; l = l + 1) begin
-      wf_rd_index[5*l +: 5] = beat_element[l];
+  // The read indexes are registered: the 32-way read multiplexers are too
+  // wide to follow the index logic in one cycle. They are set a cycle ahead
+  // from the item before the operand stage, and the w file index otherwise
+  // from the beat of the next cycle, which is count - 1 whenever a beat is
+  // active.
+  always @(posedge clk) begin
+    vec_index_x <= (PORTS == 1 && !item_column[0]) ? item_j[0] : item_i[0];
+    vec_index_y <= item_j[0];
+    wf_rd_index[4:0] <= next_element[0];
+    if (PORTS == 2) begin
+      wf_rd_index[5*(PORTS-1) +: 5] <= next_element[1];
     end
-    if (phase == PHASE_MATVEC) begin
-      wf_rd_index[4:0] = operand_column ? operand_j : operand_i;
+    if (item_valid[0]) begin
+      wf_rd_index[4:0] <= item_column[0] ? item_j[0] : item_i[0];
       if (PORTS == 2) begin
-        wf_rd_index[5*(PORTS-1) +: 5] = operand_j;
+        wf_rd_index[5*(PORTS-1) +: 5] <= item_j[0];
       end
+    end
+
+    if (!rst_n) begin
+      vec_index_x <= 5'd0;
+      vec_index_y <= 5'd0;
+      wf_rd_index <= {5*PORTS{1'b0}};
     end
   end
 

@@ -107,6 +107,7 @@ module prc_projector #(
     // STAGE 0 CONTROL
     // Stage k of the control runs k cycles behind stage 0. Lane 1 issues from stage 5, one cycle
     // behind lane 0, so that the w file's single read port serves the elements and addends of both.
+    // The w file is read at stage 2 and its data registered here, so it is used from stage 3.
     reg        c0_valid;
     reg        c0_first;
     reg        c0_last;
@@ -200,6 +201,7 @@ module prc_projector #(
     wire pipeline_busy = c_valid[1] || c_valid[2] || c_valid[3] || c_valid[4] || c_valid[5];
 
     // BASIS WORDS, ELEMENTS AND ADDENDS
+    reg [79:0] wf_data;
     reg [63:0] word_0;
     reg [63:0] word_1;
     reg [63:0] word_0_delayed;
@@ -209,8 +211,9 @@ module prc_projector #(
     reg [79:0] addend_1;
 
     always @(posedge clk) begin
+        wf_data <= wf_rd_data;
         word_0_delayed <= word_0;
-        x_element <= {{2{wf_rd_data[69]}}, wf_rd_data[69:54], {2{wf_rd_data[29]}}, wf_rd_data[29:14]};
+        x_element <= {{2{wf_data[69]}}, wf_data[69:54], {2{wf_data[29]}}, wf_data[29:14]};
         x_element_delayed <= x_element;
         if (c_valid[3] && c_read[3]) begin
             if (c_phase_d[3] && USED == 2 && c_position[3][0]) begin
@@ -220,10 +223,10 @@ module prc_projector #(
             end
         end
         if (c_valid[3] && c_first[3] && !c_phase_d[3]) begin
-            addend_0 <= wf_rd_data;
+            addend_0 <= wf_data;
         end
         if (c_valid[4] && c_first[4] && !c_phase_d[4]) begin
-            addend_1 <= wf_rd_data;
+            addend_1 <= wf_data;
         end
     end
 
@@ -234,6 +237,8 @@ module prc_projector #(
     wire        read_issue = (state == READ) && (counter >= 8'd3);
 
     // XR STREAM
+    reg         xr_read;
+    reg  [4:0]  xr_read_element;
     reg         xr_request;
     reg  [4:0]  xr_element;
     wire        xr_valid;
@@ -246,7 +251,7 @@ module prc_projector #(
         .rst_n(rst_n),
         .in_valid(xr_request),
         .in_tag({3'd0, xr_element}),
-        .in_value(wf_rd_data),
+        .in_value(wf_data),
         .out_valid(xr_valid),
         .out_tag(xr_tag),
         .out_value(xr_value)
@@ -649,6 +654,8 @@ module prc_projector #(
             wf_we <= 1'b0;
             wf_wr_index <= 5'd0;
             wf_wr_data <= 80'd0;
+            xr_read <= 1'b0;
+            xr_read_element <= 5'd0;
             xr_request <= 1'b0;
             xr_element <= 5'd0;
             out_count <= 5'd0;
@@ -676,17 +683,19 @@ module prc_projector #(
                 end
             end
 
-            if (c_valid[2] && c_phase_d[2]) begin
-                wf_rd_index <= c_position[2];
-            end else if (c_valid[2] && c_first[2]) begin
-                wf_rd_index <= (USED == 2) ? {c_position[2][3:0], 1'b0} : c_position[2];
-            end else if (USED == 2 && c_valid[3] && c_first[3] && !c_phase_d[3]) begin
-                wf_rd_index <= {c_position[3][3:0], 1'b1};
+            if (c_valid[1] && c_phase_d[1]) begin
+                wf_rd_index <= c_position[1];
+            end else if (c_valid[1] && c_first[1]) begin
+                wf_rd_index <= (USED == 2) ? {c_position[1][3:0], 1'b0} : c_position[1];
+            end else if (USED == 2 && c_valid[2] && c_first[2] && !c_phase_d[2]) begin
+                wf_rd_index <= {c_position[2][3:0], 1'b1};
             end else if (xr_issue) begin
                 wf_rd_index <= counter[4:0];
             end
-            xr_request <= xr_issue;
-            xr_element <= counter[4:0];
+            xr_read <= xr_issue;
+            xr_read_element <= counter[4:0];
+            xr_request <= xr_read;
+            xr_element <= xr_read_element;
 
             // The write data is taken only with wf_we, so it is loaded every cycle without a hold.
             wf_we <= read_issue || final_x_0 || final_x_1;

@@ -138,16 +138,17 @@ module prc_ritz #(
     wire        load_used = (load_diagonal && {1'b0, load_row} < size) || (load_super && {1'b0, load_col} < size);
 
     // The bit length of the OR of all magnitudes is the longest of their bit lengths.
-    reg [5:0]  longest;
+    // The scan only collects the OR, and the exponent step takes its length.
+    reg [47:0] magnitude_or;
     reg [5:0]  exponent;
 
-    reg [5:0]  scan_length;
+    reg [5:0]  longest;
     integer bit_index;
     always @(*) begin
-        scan_length = 6'd0;
+        longest = 6'd0;
         for (bit_index = 0; bit_index < 48; bit_index = bit_index + 1) begin
-            if (scan_magnitude[bit_index]) begin
-                scan_length = bit_index[5:0] + 6'd1;
+            if (magnitude_or[bit_index]) begin
+                longest = bit_index[5:0] + 6'd1;
             end
         end
     end
@@ -221,69 +222,114 @@ module prc_ritz #(
     reg  [2:0]  s_pending_row;
     reg  [17:0] s_p_data;
     reg  [17:0] s_q_data;
+    reg         port_write;     // A write port loaded
     wire        s_idle = !s_active && (s_outstanding == 5'd0) && !s_p_pending && !s_q_pending;
-    wire        a_idle = (a_outstanding == 5'd0) && !a_second;
+    wire        a_idle = (a_outstanding == 5'd0) && !a_second && !port_write;
     wire        last_pair = (q_index == size[2:0] - 3'd1) && (p == size[2:0] - 3'd2);
 
     // COLUMN ORDER
     // The block rows p and q go first, so that the row step can start as soon as the others drain.
+    function [2:0] column_row;
+        input [2:0] item;
+        input [2:0] row_p;
+        input [2:0] row_q;
+        reg   [2:0] other_index;
+        reg   [2:0] past_p;
+        begin
+            other_index = item - 3'd2;
+            past_p = other_index + {2'd0, (other_index >= row_p)};
+            if (item == 3'd0) begin
+                column_row = row_p;
+            end else if (item == 3'd1) begin
+                column_row = row_q;
+            end else begin
+                column_row = past_p + {2'd0, (past_p >= row_q)};
+            end
+        end
+    endfunction
+
     wire [2:0]  column_item = count[2:0];
-    wire [2:0]  other_index = column_item - 3'd2;
-    wire [2:0]  past_p = other_index + {2'd0, (other_index >= p)};
-    wire [2:0]  other_m = past_p + {2'd0, (past_p >= q_index)};
-    wire [2:0]  a_m = (column_item == 3'd0) ? p : ((column_item == 3'd1) ? q_index : other_m);
+    wire [2:0]  a_m = column_row(column_item, p, q_index);
     wire [2:0]  a_item = (column_item == 3'd0) ? ITEM_BLOCK_P : ((column_item == 3'd1) ? ITEM_BLOCK_Q : ITEM_OFF);
 
+    // The column step reads rows in a fixed order, so their entry addresses are formed a cycle ahead.
+    // The count is zero and the phase low while the step waits to launch.
+    wire [2:0]  ahead_item = column_item + {2'd0, phase};
+    wire [2:0]  ahead_m = column_row(ahead_item, p, q_index);
+    reg  [2:0]  column_high_p;
+    reg  [2:0]  column_low_p;
+    reg  [2:0]  column_high_q;
+    reg  [2:0]  column_low_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            column_high_p <= 3'd0;
+            column_low_p <= 3'd0;
+            column_high_q <= 3'd0;
+            column_low_q <= 3'd0;
+        end else begin
+            column_high_p <= (ahead_m > p) ? ahead_m : p;
+            column_low_p <= (ahead_m > p) ? p : ahead_m;
+            column_high_q <= (ahead_m > q_index) ? ahead_m : q_index;
+            column_low_q <= (ahead_m > q_index) ? q_index : ahead_m;
+        end
+    end
+
     // READ PORT
-    reg  [2:0]  read_row;
-    reg  [2:0]  read_col;
+    // Entries are selected by the larger and the smaller of row and column, without forming the index.
+    // The pair step reads (p, q) with p < q.
+    reg  [2:0]  read_high;
+    reg  [2:0]  read_low;
 
     always @(*) begin
         case (state)
             CHECK_PQ: begin
-                read_row = p;
-                read_col = q_index;
+                read_high = q_index;
+                read_low = p;
             end
             CHECK_PP: begin
-                read_row = p;
-                read_col = p;
+                read_high = p;
+                read_low = p;
             end
             CHECK_QQ: begin
-                read_row = q_index;
-                read_col = q_index;
+                read_high = q_index;
+                read_low = q_index;
             end
             COLUMNS: begin
-                read_row = a_m;
-                read_col = phase ? q_index : p;
+                read_high = phase ? column_high_q : column_high_p;
+                read_low = phase ? column_low_q : column_low_p;
             end
             ROWS: begin
-                read_row = count[0] ? q_index : p;
-                read_col = count[0] ? q_index : p;
+                read_high = count[0] ? q_index : p;
+                read_low = count[0] ? q_index : p;
             end
             default: begin
-                read_row = count[2:0];
-                read_col = count[2:0];
+                read_high = count[2:0];
+                read_low = count[2:0];
             end
         endcase
     end
+    // A balanced read, first the entry within each row of the triangle, then the row.
+    wire [143:0] read_rows;
+    wire [17:0]  a_read = read_rows[18*read_high +: 18];
 
-    // Entries are selected by the larger and the smaller of row and column, without forming the index.
-    wire [2:0]  read_high = (read_row > read_col) ? read_row : read_col;
-    wire [2:0]  read_low = (read_row > read_col) ? read_col : read_row;
-    reg  [17:0] a_read;
-    integer high_index;
-    integer low_index;
+    genvar gh;
+    genvar gw;
+    generate
+        for (gh = 0; gh < 8; gh = gh + 1) begin : g_read_row
+            wire [143:0] row_entries;
 
-    always @(*) begin
-        a_read = a_entry[0];
-        for (high_index = 0; high_index < 8; high_index = high_index + 1) begin
-            for (low_index = 0; low_index <= high_index; low_index = low_index + 1) begin
-                if (read_high == high_index[2:0] && read_low == low_index[2:0]) begin
-                    a_read = a_entry[high_index*(high_index+1)/2 + low_index];
+            for (gw = 0; gw < 8; gw = gw + 1) begin : g_read_entry
+                if (gw <= gh) begin : g_stored
+                    assign row_entries[18*gw +: 18] = a_entry[gh*(gh+1)/2 + gw];
+                end else begin : g_beyond
+                    assign row_entries[18*gw +: 18] = 18'd0;
                 end
             end
+
+            assign read_rows[18*gh +: 18] = row_entries[18*read_low +: 18];
         end
-    end
+    endgenerate
 
     // S RINGS
     // Row r of S circulates in ring r, one column a cycle: the head (position 0) holds column
@@ -575,10 +621,27 @@ module prc_ritz #(
         end
     end
 
-    wire [2:0] write_high = (write_row > write_col) ? write_row : write_col;
-    wire [2:0] write_low = (write_row > write_col) ? write_col : write_row;
+    // The write port is registered before it fans out to the entries, so a write lands a cycle later.
+    reg [2:0]  port_high;
+    reg [2:0]  port_low;
+    reg [17:0] port_data;
 
-    wire [17:0] a_bus = rst_n ? a_write_data : 18'd0;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            port_write <= 1'b0;
+        end else begin
+            port_write <= a_write;
+        end
+    end
+
+    // The address and data are used only with port_write, so they have no reset.
+    always @(posedge clk) begin
+        port_high <= (write_row > write_col) ? write_row : write_col;
+        port_low <= (write_row > write_col) ? write_col : write_row;
+        port_data <= a_write_data;
+    end
+
+    wire [17:0] a_bus = rst_n ? port_data : 18'd0;
 
     genvar ga;
     genvar gl;
@@ -589,7 +652,7 @@ module prc_ritz #(
 
                 prc_icg u_gate (
                     .clk(clk),
-                    .enable((a_write && write_high == ga && write_low == gl) || !rst_n),
+                    .enable((port_write && port_high == ga && port_low == gl) || !rst_n),
                     .test_enable(scan_en),
                     .gclk(entry_clk)
                 );
@@ -803,7 +866,7 @@ module prc_ritz #(
             load_col <= 3'd0;
             row_i <= 3'd0;
             row_j <= 3'd0;
-            longest <= 6'd0;
+            magnitude_or <= 48'd0;
             exponent <= 6'd0;
             keep <= 8'd0;
             done <= 1'b0;
@@ -813,15 +876,15 @@ module prc_ritz #(
             case (state)
                 IDLE: begin
                     if (start) begin
-                        longest <= 6'd0;
+                        magnitude_or <= 48'd0;
                         count <= 6'd0;
                         state <= SCAN;
                     end
                 end
 
                 SCAN: begin
-                    if (scan_used && scan_length > longest) begin
-                        longest <= scan_length;
+                    if (scan_used) begin
+                        magnitude_or <= magnitude_or | scan_magnitude;
                     end
                     count <= count + 6'd1;
                     if (count == 6'd14) begin
@@ -916,6 +979,7 @@ module prc_ritz #(
 
                 COSINE_WAIT: begin
                     if (scalar_result) begin
+                        count <= 6'd0;
                         state <= LAUNCH;
                     end
                 end

@@ -1,4 +1,4 @@
-// Rounds both parts of a complex lane result and clamps them to 18 bits in one cycle.
+// Rounds both parts of a complex lane result and clamps them to 18 bits, one stage each.
 module prc_round_clamp #(
     parameter SHIFT = 16,
     parameter SYMMETRIC = 0
@@ -46,18 +46,29 @@ module prc_round_clamp #(
         end
     endfunction
 
+    // ROUND STAGE
+    reg             rounded_valid;
+    reg [7:0]       rounded_tag;
+    reg [WIDTH-1:0] rounded_real;
+    reg [WIDTH-1:0] rounded_imag;
+
     always @(posedge clk) begin
         if (!rst_n) begin
+            rounded_valid <= 1'b0;
             out_valid <= 1'b0;
         end else begin
-            out_valid <= in_valid;
+            rounded_valid <= in_valid;
+            out_valid <= rounded_valid;
         end
     end
 
     // Tags and values are used only with their valid, so they have no reset.
     always @(posedge clk) begin
-        out_tag <= in_tag;
-        out_value <= {clamp18(imag_rounded), clamp18(real_rounded)};
+        rounded_tag <= in_tag;
+        rounded_real <= real_rounded;
+        rounded_imag <= imag_rounded;
+        out_tag <= rounded_tag;
+        out_value <= {clamp18(rounded_imag), clamp18(rounded_real)};
     end
 
 endmodule

@@ -66,9 +66,12 @@ module prc_rsqrt (
 
     // SEED TABLE
     // Entries are the model's rsqrt_seed(i) with (seed * seed) >> 16 beside it.
+    // The table reads the aligned mantissa and loads its own register with m18, so that no register
+    // path runs from the step decode and the reset through the table.
     reg [34:0] seed;
+    reg [34:0] seed_value;
     always @(*) begin
-        case (m18[17:12])
+        case (aligned[17:12])
             6'd0: seed = {18'd262140, 17'd131071};
             6'd1: seed = {18'd262140, 17'd131071};
             6'd2: seed = {18'd262140, 17'd131071};
@@ -140,42 +143,62 @@ module prc_rsqrt (
     // MULTIPLY STEP
     // Each multiply takes three cycles, one six-bit slice of the factor a cycle, low slice first.
     // The accumulator keeps the product shifted right by 12, exact in the bits that are used.
+    // The step is decoded a cycle ahead into registers, so the multiply starts from flops.
+    wire [4:0] step_ahead = step + 5'd1;
+    reg        multiply_ahead;
+    reg        first_slice_ahead;
+    reg [1:0]  slice_ahead;
+    reg        use_m18_ahead;
     reg        multiply;
     reg        first_slice;
     reg [1:0]  slice;
     reg        use_m18;
 
     always @(*) begin
-        multiply = 1'b1;
-        first_slice = 1'b0;
-        slice = 2'd0;
-        use_m18 = 1'b0;
-        case (step)
+        multiply_ahead = 1'b1;
+        first_slice_ahead = 1'b0;
+        slice_ahead = 2'd0;
+        use_m18_ahead = 1'b0;
+        case (step_ahead)
             5'd4, 5'd14: begin
-                first_slice = 1'b1;
-                use_m18 = 1'b1;
+                first_slice_ahead = 1'b1;
+                use_m18_ahead = 1'b1;
             end
             5'd5, 5'd15: begin
-                slice = 2'd1;
-                use_m18 = 1'b1;
+                slice_ahead = 2'd1;
+                use_m18_ahead = 1'b1;
             end
             5'd6, 5'd16: begin
-                slice = 2'd2;
-                use_m18 = 1'b1;
+                slice_ahead = 2'd2;
+                use_m18_ahead = 1'b1;
             end
             5'd8, 5'd11, 5'd18: begin
-                first_slice = 1'b1;
+                first_slice_ahead = 1'b1;
             end
             5'd9, 5'd12, 5'd19: begin
-                slice = 2'd1;
+                slice_ahead = 2'd1;
             end
             5'd10, 5'd13, 5'd20: begin
-                slice = 2'd2;
+                slice_ahead = 2'd2;
             end
             default: begin
-                multiply = 1'b0;
+                multiply_ahead = 1'b0;
             end
         endcase
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            multiply <= 1'b0;
+            first_slice <= 1'b0;
+            slice <= 2'd0;
+            use_m18 <= 1'b0;
+        end else begin
+            multiply <= busy && !in_valid && multiply_ahead;
+            first_slice <= first_slice_ahead;
+            slice <= slice_ahead;
+            use_m18 <= use_m18_ahead;
+        end
     end
 
     wire [17:0] multiplicand = use_m18 ? m18 : y;
@@ -191,12 +214,15 @@ module prc_rsqrt (
             x <= in_x;
         end
         pair <= top_pair;
+        if (step == 5'd2) begin
+            seed_value <= seed;
+        end
         if (multiply) begin
             accumulator <= sum;
         end
         case (step)
             5'd3: begin
-                factor <= seed[34:17];
+                factor <= seed_value[34:17];
             end
             5'd7, 5'd17: begin
                 factor <= error;
@@ -225,7 +251,7 @@ module prc_rsqrt (
                     s <= {1'b0, pair} - 6'd15;
                 end
                 5'd3: begin
-                    y <= {1'b0, seed[16:0]};
+                    y <= {1'b0, seed_value[16:0]};
                 end
                 5'd10: begin
                     y <= sum[22:5];

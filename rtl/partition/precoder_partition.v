@@ -36,17 +36,87 @@ module precoder_partition #(
 );
 
   // RESET
-  // The reset is registered at the pin like every other input, so the tree to all flops has a
-  // whole cycle. Test mode holds the internal reset released, so that scan capture does not
-  // clear the flops that it observes.
-  reg  rst_pin_n;
-  wire rst_int_n;
+  // The reset is registered at the pin like every other input, then copied once per unit
+  // and once more per group inside the shell, so that every flop leaves reset on the same
+  // edge and no copy drives more than one group. Test mode holds the internal reset
+  // released, so that scan capture does not clear the flops that it observes.
+  reg rst_pin_n;
+
+  (* keep *) reg rst_engine_2_n;
+  (* keep *) reg rst_link_2_n;
+  (* keep *) reg rst_ingress_2_n;
+  (* keep *) reg rst_snapshot_2_n;
+  (* keep *) reg rst_queue_2_n;
+  (* keep *) reg rst_scheduler_2_n;
+  (* keep *) reg rst_egress_2_n;
+  (* keep *) reg rst_shell_2_n;
+
+  (* keep *) reg rst_link_3_n;
+  (* keep *) reg rst_link_data_3_n;
+  (* keep *) reg rst_ingress_3_n;
+  (* keep *) reg rst_snapshot_3_n;
+  (* keep *) reg rst_queue_3_n;
+  (* keep *) reg rst_scheduler_3_n;
+  (* keep *) reg rst_egress_3_n;
+  (* keep *) reg rst_egress_data_3_n;
+  (* keep *) reg rst_shell_3_n;
+  (* keep *) reg rst_held_3_n;
+
+  wire rst_engine_n;
+  wire rst_link_n;
+  wire rst_link_data_n;
+  wire rst_ingress_n;
+  wire rst_snapshot_n;
+  wire rst_queue_n;
+  wire rst_scheduler_n;
+  wire rst_egress_n;
+  wire rst_egress_data_n;
+  wire rst_shell_n;
+  wire rst_held_n;
 
   always @(posedge clk) begin
     rst_pin_n <= rst_n;
   end
 
-  assign rst_int_n = rst_pin_n | test_mode;
+  // Keep on the block reaches the flops themselves, where keep on the declaration does not.
+  (* keep *)
+  always @(posedge clk) begin
+    rst_engine_2_n <= rst_pin_n;
+    rst_link_2_n <= rst_pin_n;
+    rst_ingress_2_n <= rst_pin_n;
+    rst_snapshot_2_n <= rst_pin_n;
+    rst_queue_2_n <= rst_pin_n;
+    rst_scheduler_2_n <= rst_pin_n;
+    rst_egress_2_n <= rst_pin_n;
+    rst_shell_2_n <= rst_pin_n;
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    rst_link_3_n <= rst_link_2_n;
+    rst_link_data_3_n <= rst_link_2_n;
+    rst_ingress_3_n <= rst_ingress_2_n;
+    rst_snapshot_3_n <= rst_snapshot_2_n;
+    rst_queue_3_n <= rst_queue_2_n;
+    rst_scheduler_3_n <= rst_scheduler_2_n;
+    rst_egress_3_n <= rst_egress_2_n;
+    rst_egress_data_3_n <= rst_egress_2_n;
+    rst_shell_3_n <= rst_shell_2_n;
+    rst_held_3_n <= rst_shell_2_n;
+  end
+
+  // The engine registers its own third stage.
+  assign rst_engine_n = rst_engine_2_n | test_mode;
+  assign rst_link_n = rst_link_3_n | test_mode;
+  assign rst_link_data_n = rst_link_data_3_n | test_mode;
+  assign rst_ingress_n = rst_ingress_3_n | test_mode;
+  assign rst_snapshot_n = rst_snapshot_3_n | test_mode;
+  assign rst_queue_n = rst_queue_3_n | test_mode;
+  assign rst_scheduler_n = rst_scheduler_3_n | test_mode;
+  assign rst_egress_n = rst_egress_3_n | test_mode;
+  assign rst_egress_data_n = rst_egress_data_3_n | test_mode;
+  assign rst_shell_n = rst_shell_3_n | test_mode;
+  assign rst_held_n = rst_held_3_n | test_mode;
 
   // CONFIGURATION PIN REGISTERS
   reg  [4:0] cov_shift_pin;
@@ -55,7 +125,7 @@ module precoder_partition #(
   reg [15:0] null_level_pin;
 
   always @(posedge clk) begin
-    if (!rst_int_n) begin
+    if (!rst_shell_n) begin
       cov_shift_pin <= 5'd0;
       lanczos_steps_pin <= 4'd0;
       breakdown_level_pin <= 16'd0;
@@ -79,7 +149,8 @@ module precoder_partition #(
 
   prc_input_link u_input_link (
     .clk        (clk),
-    .rst_n      (rst_int_n),
+    .rst_n      (rst_link_n),
+    .rst_data_n (rst_link_data_n),
     .in_data    (in_data),
     .in_user    (in_user),
     .in_valid   (in_valid),
@@ -116,7 +187,7 @@ module precoder_partition #(
 
   prc_ingress u_ingress (
     .clk               (clk),
-    .rst_n             (rst_int_n),
+    .rst_n             (rst_ingress_n),
     .link_valid        (link_valid),
     .link_data         (link_data),
     .link_user         (link_user),
@@ -147,7 +218,7 @@ module precoder_partition #(
 
   prc_snapshot_register u_snapshot (
     .clk     (clk),
-    .rst_n   (rst_int_n),
+    .rst_n   (rst_snapshot_n),
     .scan_en (scan_en),
     .write   (snapshot_write),
     .beat    (snapshot_beat),
@@ -165,7 +236,7 @@ module precoder_partition #(
 
   prc_frame_queue u_frame_queue (
     .clk             (clk),
-    .rst_n           (rst_int_n),
+    .rst_n           (rst_queue_n),
     .push            (push),
     .push_entry      (push_entry),
     .project_valid   (project_valid),
@@ -196,7 +267,7 @@ module precoder_partition #(
 
   prc_scheduler u_scheduler (
     .clk                 (clk),
-    .rst_n               (rst_int_n),
+    .rst_n               (rst_scheduler_n),
     .cov_shift_pin       (cov_shift_pin),
     .lanczos_steps_pin   (lanczos_steps_pin),
     .breakdown_level_pin (breakdown_level_pin),
@@ -255,7 +326,7 @@ module precoder_partition #(
     .LANES (LANES)
   ) u_engine (
     .clk             (clk),
-    .rst_n           (rst_int_n),
+    .rst_n           (rst_engine_n),
     .cmd_snapshot    (cmd_snapshot),
     .snap_first      (snap_first),
     .snap_vector     (snap_vector),
@@ -335,7 +406,8 @@ module precoder_partition #(
 
   prc_egress u_egress (
     .clk          (clk),
-    .rst_n        (rst_int_n),
+    .rst_n        (rst_egress_n),
+    .rst_data_n   (rst_egress_data_n),
     .read_valid   (read_valid),
     .read_entry   (read_entry),
     .read_advance (read_advance),
@@ -426,7 +498,7 @@ module precoder_partition #(
   assign engine_word = engine_read_bank_2 ? wgt1_rdata : wgt0_rdata;
 
   always @(posedge clk) begin
-    if (!rst_int_n) begin
+    if (!rst_held_n) begin
       engine_read_1 <= 1'b0;
       engine_read_2 <= 1'b0;
       engine_read_bank_1 <= 1'b0;
@@ -450,7 +522,7 @@ module precoder_partition #(
   reg  [3:0] rank_out;
 
   always @(posedge clk) begin
-    if (!rst_int_n) begin
+    if (!rst_shell_n) begin
       vectors_out <= 4'd0;
       rank_out <= 4'd0;
     end else begin

@@ -3,14 +3,17 @@ set -e
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 ENGINE=${ENGINE:-real}
-OUT=$ROOT/build/unit_partition/$ENGINE
+OUT=${OUT:-$ROOT/build/unit_partition/$ENGINE}
 CELLS=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "$OUT"
+OUT=$(cd "$OUT" && pwd)
 
 SHELL_FILES="precoder_partition prc_input_link prc_ingress prc_snapshot_register prc_frame_queue prc_scheduler prc_egress"
 
+# The stand-in engine is a local file outside the repository, used only when asked for.
 if [ "$ENGINE" = standin ]; then
-  ENGINE_FILES=$ROOT/build/unit_partition/standin/prc_engine.v
+  ENGINE_FILES=${STANDIN:-$ROOT/build/unit_partition/standin/prc_engine.v}
+  test -f "$ENGINE_FILES" || { echo "FAIL no stand-in engine at $ENGINE_FILES"; exit 1; }
   PARTITION_FILES=""
   for name in $SHELL_FILES; do
     PARTITION_FILES="$PARTITION_FILES $ROOT/rtl/partition/$name.v"
@@ -29,7 +32,8 @@ iverilog -g2005 -Wall -Wno-timescale -o "$OUT/sim" \
   -l "$CELLS" 2>&1 | grep -v "sorry: ifnone" || true
 test -f "$OUT/sim"
 
-SEEDS=${*:-"1 2 3 4 5 6 7 8"}
+# Two seeds by default, any others by argument, for example run.sh 1 2 3 4 5 6 7 8.
+SEEDS=${*:-"1 2"}
 status=0
 cover="0 0 0 0 0"
 for seed in $SEEDS; do

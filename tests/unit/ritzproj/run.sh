@@ -9,6 +9,7 @@ shift || true
 lanes=${*:-1 2 3}
 
 mkdir -p "$out"
+rm -f "$out"/*.log "$out"/*.vvp
 python3 "$here/gen_vectors.py" "$out"
 
 rtl=$root/rtl/partition
@@ -31,11 +32,12 @@ build() {
         icarus_parameter="-P$top.LANES=$lanes_value"
     fi
     if [ "$simulator" = verilator ]; then
+        rm -rf "$out/obj_$name"
         verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH -Wno-STMTDLY --top-module "$top" \
-            $verilator_parameter -Mdir "$out/obj_$name" -o "$name" "$@" > "$out/$name.build.log" 2>&1
+            $verilator_parameter -Mdir "$out/obj_$name" -o "$name" "$@" > "$out/$name.build.log" 2>&1 || true
         echo "$out/obj_$name/$name"
     else
-        iverilog -g2005 -s "$top" $icarus_parameter -o "$out/$name.vvp" "$@"
+        iverilog -g2005 -s "$top" $icarus_parameter -o "$out/$name.vvp" "$@" >&2 || true
         echo "vvp -n $out/$name.vvp"
     fi
 }
