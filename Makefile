@@ -13,6 +13,7 @@ PARTITION_RESULTS := $(PARTITION_WORK)/results/asap7/precoder_partition/base
 PARTITION_REPORTS := $(PARTITION_WORK)/reports/asap7/precoder_partition/base
 PARTITION_LOGS := $(PARTITION_WORK)/logs/asap7/precoder_partition/base
 PLACED_ODB := $(PARTITION_RESULTS)/3_6_place_repair_timing.odb
+DETAILED_ODB := $(PARTITION_RESULTS)/3_5_place_dp.odb
 
 # DFFHQx4 has no scan twin, so synthesis maps to DFFHQN and the scan swap has an SDFH for every flop.
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line with the platform's own entries.
@@ -31,9 +32,10 @@ PLACE_INPUTS := $(PARTITION_CONFIG) $(sort $(wildcard flow/precoder_partition/*.
   scripts/scan_replace.tcl scripts/scan_stitch.tcl
 SYNTH_HASH := $(call hash,$(SYNTH_INPUTS),$(DONT_USE) $(LANES))
 SYNTH_STAMP := $(PARTITION_WORK)/stamps/synth-$(SYNTH_HASH)
+DP_STAMP := $(PARTITION_WORK)/stamps/dp-$(call hash,$(PLACE_INPUTS),$(SYNTH_HASH))
 PLACE_STAMP := $(PARTITION_WORK)/stamps/place-$(call hash,$(PLACE_INPUTS),$(SYNTH_HASH))
 
-.PHONY: synth place partition views unit bench bench-partition mutants early check-floorplan top-place ci
+.PHONY: top-synth early-top synth place partition views unit bench bench-partition mutants early check-floorplan top-place ci
 
 # PARTITION
 synth: $(SYNTH_STAMP)
@@ -49,18 +51,23 @@ $(SYNTH_STAMP):
 
 place: $(PLACE_STAMP)
 
-$(PLACE_STAMP): | $(SYNTH_STAMP)
-	rm -f $(PARTITION_WORK)/stamps/place-*
+# Detailed placement without timing repair is what CI checks; timing repair follows for the records.
+$(DP_STAMP): | $(SYNTH_STAMP)
+	rm -f $(PARTITION_WORK)/stamps/dp-* $(PARTITION_WORK)/stamps/place-*
 	$(ORFS) do-floorplan
 	$(ORFS) do-place
+	touch $@
+
+$(PLACE_STAMP): | $(DP_STAMP)
+	rm -f $(PARTITION_WORK)/stamps/place-*
 	$(ORFS) do-3_6_place_repair_timing
 	touch $@
 
 partition: $(PLACE_STAMP)
 	$(ORFS) do-cts do-route do-finish
 
-check-floorplan: $(PLACE_STAMP)
-	CHECK_ODB=$(PLACED_ODB) CHECK_CONFIG=$(PARTITION_CONFIG) \
+check-floorplan: $(DP_STAMP)
+	CHECK_ODB=$(DETAILED_ODB) CHECK_CONFIG=$(PARTITION_CONFIG) \
 	  openroad -no_init -exit -threads $(CORES) scripts/check_floorplan.tcl
 
 # TESTS
@@ -84,13 +91,13 @@ mutants:
 # EARLY CHECKS
 # The partition is judged on its placed database, the top on its own placed database with the
 # partition views that exist by then.
-early: $(PLACE_STAMP)
-	signoff run signoff/precoder_partition.toml --early $(PLACED_ODB) --out build/signoff/early_partition
+early: $(DP_STAMP)
+	signoff run signoff/precoder_partition.toml --early $(DETAILED_ODB) --out build/signoff/early_partition
 
 # PARTITION VIEWS
 # One session a corner, because with several corners loaded the fast view gets the slow delays.
-VIEW_SOURCE ?= $(PLACED_ODB)
-views: $(PLACE_STAMP)
+VIEW_SOURCE ?= $(DETAILED_ODB)
+views: $(DP_STAMP)
 	for corner in slow typical fast; do \
 	  PRC_VIEWS=1 VIEW_CORNER=$$corner VIEW_ODB=$(VIEW_SOURCE) VIEW_DIR=$(BUILD)/flow/views \
 	    VIEW_SDC=constraints/precoder_partition_func.sdc \
@@ -109,8 +116,15 @@ top-place:
 	  TOP_IMAGE=$(BUILD)/topflow/precoder_top_floorplan.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/top_floorplan_image.tcl
 
+top-synth:
+	$(TOP_FLOW) synth
+
+early-top: views top-synth
+	signoff run signoff/precoder_top.toml --early $(TOP_WORK)/results/asap7/precoder_top/base/1_2_yosys.v \
+	  --out build/signoff/early_top
+
 # CI
 ci: unit
 	signoff run signoff/precoder_top.toml --only lock,design,bench --out build/signoff/ci_bench_top
 	signoff run signoff/precoder_partition.toml --only lock,design,bench --out build/signoff/ci_bench_partition
-	$(MAKE) --no-print-directory place check-floorplan early
+	$(MAKE) --no-print-directory mutants check-floorplan early early-top

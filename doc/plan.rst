@@ -243,6 +243,14 @@ Every other flop uses a synchronous reset, because no ASAP7 scan flop has an
 asynchronous reset. The partitions get a registered, synchronous ``rst_n`` of
 the same pipeline depth.
 
+Inside the partition the reset passes three registered stages: the pin
+register, one copy for each unit, and one more copy for each unit or
+submodule. Every flop thus leaves reset on the same edge, and no copy drives
+more than a few thousand flops. The copies are kept apart in synthesis by a
+``keep`` attribute on their always blocks, because Yosys merges registers with
+the same input otherwise. Data registers that are always written before they
+are read carry no reset.
+
 Each reset is also synchronized into the other clock's domain. Both ends of the
 APB handshake are held in reset while either reset is asserted, and the core end
 leaves reset only after the ``pclk`` end has cleared its request, so that no
