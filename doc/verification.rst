@@ -152,6 +152,9 @@ with ``+period_ns=1.25`` and ``pclk`` at 10 ns. The twelve runs take under
    * - ``near_subspace``
      - Columns at 0.6 of full scale with 88% of their energy in the subspace.
        The output wraps under the gain cap of 4, exactly as the model does.
+       Partition 7 projects a frame before its first run and the wrapping
+       frames before its second, whose window has snapshots from two
+       directions. A later frame and ``PART_STATUS`` show the second subspace.
      - R7
    * - ``dual_pol``
      - Half the snapshots on antennas 0 to 15, half at 0.9 of that on 16 to 31.

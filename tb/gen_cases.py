@@ -396,11 +396,13 @@ def full_rank():
 def near_subspace():
     case = Case("near_subspace", 18)
     model = case.model
-    window_start(case, 1800, 0xFFFFFF)
+    case.weights(1, weight_frame(28, [random_column(case.rng)]))
+    window_start(case, 1800, 7000)
     channel = random_direction(case.rng)
     for count in range(3):
         case.snapshots(1, snapshot_frame(7, leakage_snapshot(case.rng, channel, 0.4, 0.0)))
     model.slot_boundary(True)
+    model.write(SLOT_CYCLES, 0xFFFFFF)
     inside = normalized([z.conjugate() for z in channel])
     columns = []
     for layer in range(2):
@@ -424,6 +426,17 @@ def near_subspace():
         partition.saturate = unwrapped
         wrapped += sum(a != b for a, b in zip(saturated, partition.project(column)))
     assert wrapped, "near_subspace columns do not reach the wrap"
+
+    # a second run on partition 7 right after its projections
+    second = random_direction(case.rng)
+    for count in range(4):
+        direction = second if count % 2 else channel
+        case.snapshots(2, snapshot_frame(7, leakage_snapshot(case.rng, direction, 0.4, 0.0)))
+    model.slot_boundary(True)
+    case.weights(3, weight_frame(30, [random_column(case.rng) for _ in range(2)]))
+    case.check_status(2, [7])
+    case.check(2, WINDOW_COUNT)
+    assert len(model.partitions[7].basis) >= 2 and model.partitions[7].last_snapshots == 4
     return case
 
 

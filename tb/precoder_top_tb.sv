@@ -857,6 +857,31 @@ module precoder_top_tb;
     check_regs(2);
   endtask
 
+  task automatic test_near_subspace();
+    wgt_phase = 1;
+    wait_frames(1);
+    start_slots(1800, 7000);
+    snp_phase = 1;
+    wait_sent(1, 1);
+    check_first_beats(1, enable_early, boundary_early(1));
+    wait_cycle(boundary_late(1));
+    apb_write(SLOT_CYCLES, 32'h00FFFFFF);
+    wgt_phase = 2;
+    snp_phase = 2;
+    wait_frames(2);
+    check_regs(1);
+    before_boundary(2, "first subspace's frames and status");
+
+    // a second run on partition 7 behind its projections
+    wait_sent(1, 2);
+    check_first_beats(2, boundary_late(1), boundary_early(2));
+    wait_cycle(boundary_late(2));
+    wait_status(7, 4);
+    wgt_phase = 3;
+    wait_frames(3);
+    check_regs(2);
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] rdata;
     bit error;
@@ -1104,7 +1129,7 @@ module precoder_top_tb;
       "window_swap": test_window_swap();
       "dft_beam": run_one_window(2800);
       "full_rank": test_full_rank();
-      "near_subspace": run_one_window(1800);
+      "near_subspace": test_near_subspace();
       "dual_pol": run_one_window(2600);
       default: fatal("unknown test");
     endcase

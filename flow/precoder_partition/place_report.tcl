@@ -48,12 +48,22 @@ if {$placement_errors > 0} {
 }
 
 # TIMING AT THE SLOW CORNER
-report_worst_slack -max -corner slow
-report_worst_slack -min -corner fast
+foreach {corner check} {slow max fast min} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $check -corner $corner -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  puts "Worst $check slack at the $corner corner: $worst ps"
+}
 report_tns
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -corner slow \
   > $::env(REPORTS_DIR)/3_worst_paths.rpt
-report_cell_usage > $::env(REPORTS_DIR)/3_cell_usage.rpt
+sta::redirect_file_begin $::env(REPORTS_DIR)/3_cell_usage.rpt
+report_cell_usage
+sta::redirect_file_end
 
 # Worst endpoints by module, two levels down
 array set worst {}
