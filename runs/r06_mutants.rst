@@ -20,6 +20,14 @@ that RTL with the improved bench of the following commit.
      - 29 of 30
      - 19 of 20
      - 19, 108
+   * - after the timing pass (commit ``e65c67b``)
+     - passed
+     - passed
+     - 0, 10, 19, 109
+   * - bench with the ``near_subspace`` extension
+     - passed
+     - passed
+     - 10, 19, 109
 
 Each survivor got a better test:
 
@@ -42,3 +50,18 @@ Still surviving:
   we believe that no input sequence shows it. The tool's proof did not finish
   in its time, so it stays a survivor, and we list it as a weakness rather
   than as proved.
+
+After the timing pass the draw moved, and three new survivors appeared:
+
+* 0 (the engine's w-file read select after a run) is caught by an extended
+  ``near_subspace`` run, which projects on partition 7 before its first
+  window, after the run and after a second window.
+* 10 makes partition 5's input queue count one entry too many, so its
+  ``in_ready`` is more cautious and the link runs at half rate. No beat is
+  lost or reordered. The interface gives no beat rate for the input link, so
+  the bench has nothing to check it against. This is a gap in the
+  specification, and it is listed as a weakness.
+* 109 adds a redundant term to the covariance row-end condition. At
+  ``LANES`` = 1 the column index is 31 only while a pair is issued, so the
+  mutant changes nothing. The proof did not finish in time, so it stays a
+  survivor.
