@@ -49,14 +49,14 @@ if {$placement_errors > 0} {
 
 # TIMING AT THE SLOW CORNER
 foreach {corner check} {slow max fast min} {
-  set worst ""
+  set corner_worst ""
   foreach path [find_timing_paths -path_delay $check -corner $corner -group_path_count 1] {
     set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
+    if {$corner_worst eq "" || $slack < $corner_worst} {
+      set corner_worst $slack
     }
   }
-  puts "Worst $check slack at the $corner corner: $worst ps"
+  puts "Worst $check slack at the $corner corner: $corner_worst ps"
 }
 report_tns
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -corner slow \
