@@ -188,9 +188,10 @@ Floorplan
 
 The partition is a rectangle at 52% starting utilization. Its SRAMs take
 5,980 um2 (four 16.72 x 84 um and one 16.72 x 21.6 um). The plan's logic
-estimate of 0.12 um2 a cell gives 3,120 um2, so the core is about
-(5,980 + 3,120) / 0.52 = 17,500 um2, or about 139 x 125 um. The first synthesis
-replaces the logic figure (see the run records).
+estimate of 0.12 um2 a cell gave 3,120 um2 and a core of about 139 x 125 um.
+The synthesized logic is 9,340 um2 (run p2), so the floorplan script sizes the
+core at (5,980 + 9,340) / 0.52 = 29,500 um2, 184.9 x 166.6 um at an aspect of
+0.9.
 
 * SRAMs lie along the edge away from the spine. The covariance pair is in the
   west half and the weight pair in the east half, each pair with its pin edges
@@ -202,12 +203,14 @@ replaces the logic figure (see the run records).
   Signals route up to M6. The grid has M1 and M2 rails and M5 and M6 straps, and
   the supply pins are on M6.
 
-The top is about 602 x 296 um (2:1). The partition's signal pins are on the
-north edge of its unmirrored layout. Partitions 4 to 7 form the south row, west
-to east, placed R0, and 0 to 3 the north row, placed MX so that their pin edges
-face south. Both rows thus face the spine between them. Four partitions and three channels of at most 12 um take
-4 x 139 + 3 x 12 = 592 um. Two rows and a spine of about 36 um take
-2 x 125 + 36 = 286 um. The spine holds all of the top's logic. Weight ports enter
+The partition's signal pins are on the north edge of its unmirrored layout.
+Partitions 4 to 7 form the south row, west to east, placed R0, and 0 to 3 the
+north row, placed MX so that their pin edges face south. Both rows thus face
+the spine between them. With the partition's die of about 188 x 170 um, four
+partitions and three channels of 12 um take about 790 um, and two rows and a
+spine of about 36 um take about 380 um, so the top is about 790 x 380 um
+(2.1:1). The floorplan script computes both from the partition's outline.
+The spine holds all of the top's logic. Weight ports enter
 the south edge near the middle, snapshots the west end of the spine, APB the
 north edge, and ``clk`` the northeast corner. Signals route up to M7, and M8
 and M9 carry power down to the partitions' M6 pins.
