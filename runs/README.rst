@@ -46,3 +46,39 @@ changed the design are beside this file.
      - 
      - 
      - 
+   * - p1
+     - partition placement, LANES = 1 (:doc:`r04_partition_place_p1`)
+     - detailed placement, repair stopped
+     - -0.647
+     - -544.1
+     - 
+     - 
+     - 
+     - 14,800 (synthesis)
+   * - t1
+     - top placement with p1's views (:doc:`r05_top_place_t1`)
+     - placement repair
+     - +0.008
+     - 0
+     - 
+     - 0.099
+     - 
+     - die 791.6 x 382.6 um
+   * - r06
+     - ``signoff --only mutants``, top, after the fixes (:doc:`r06_mutants`)
+     - RTL mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - p2
+     - partition placement after the timing pass (:doc:`r07_partition_place_p2`)
+     - placement repair
+     - -0.003
+     - -0.008
+     - +0.000 (FF)
+     - 
+     - 
+     - 16,741 (placed cells)

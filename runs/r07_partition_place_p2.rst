@@ -24,8 +24,11 @@ registered selects and extra pipeline registers). The core came out at
      - 238
    * - worst setup slack after placement repair, ps
      - stopped
-     - +1.6
-   * - worst hold slack after placement repair, ps
+     - -3.2 (+1.6 in the repair's own view)
+   * - TNS after placement repair, ps
+     - 
+     - -7.6 (11 endpoints)
+   * - worst hold slack at FF after placement repair, ps
      - 
      - +0.04
    * - utilization after repair
@@ -45,7 +48,20 @@ Lanczos and covariance sequencing (about -100 ps). Repair closed them with
 
 The first attempt of the repair stage stopped in our placement report, which
 used ``report_worst_slack -corner``. This OpenROAD refuses that flag
-(STA-0562), so the report now finds the worst path of each corner itself, and
-the stage was run again.
+(STA-0562). The second stopped there on a variable name that clashed with the
+report's per-module table. After both fixes the repair stage was run once
+more, alone, on the same detailed placement (``do-3_6_place_repair_timing``),
+and its report reads::
+
+   Worst max slack at the slow corner: -3.214429 ps
+   Worst min slack at the fast corner: 0.039927 ps
+   tns max -7.62
+
+The repair's own figure (+1.6 ps) and the report's (-3.2 ps) differ because
+the report reads both corners in one session. Both are inside the goal of
+-60 ps. A rerun of the whole placement that was started by mistake and
+stopped rewrote the floorplan and first placement databases of this folder
+from the same netlist. The repaired database comes from the original detailed
+placement of 00:40.
 
 Not checked here: the clock tree (ideal clocks), routing, and the SLVT share.
