@@ -82,3 +82,21 @@ changed the design are beside this file.
      - 
      - 
      - 16,741 (placed cells)
+   * - t2
+     - top placement with p2's views (:doc:`r05_top_place_t1`)
+     - placement repair
+     - +0.023
+     - 0
+     - 
+     - 0.100
+     - 
+     - die 802.2 x 388.0 um
+   * - ci1
+     - ``.ci/run`` from a clean checkout of ``2e8d71d``
+     - partition detailed placement, early checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed, 75 min

@@ -32,3 +32,7 @@ routability-driven global placement stalled at 40% overflowed tiles over the
 partitions, so it is off; a port register pulled toward the south pins
 failed legalization until the detailed placer's displacement limit was
 raised.
+
+Run t2 repeated it with the views of the repaired partition p2
+(``build/flow/views_p2``) at 8 threads. The die became 802.2 x 388.0 um
+(2.07:1), worst setup slack at SS +0.023 ns, TNS 0, overflow 0.0995.
