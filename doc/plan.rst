@@ -173,47 +173,78 @@ Size and ``LANES``
 ------------------
 
 The first synthesis of the full RTL gave 128,596 cells at ``LANES`` = 1,
-160,418 at 2 and 160,159 at 3, against the plan's 26,000. We keep
-``LANES`` = 1, the value nearest the plan. The third lane adds nothing because
-the engine's own passes take one SRAM word a cycle, which feeds two lanes.
-The excess came from storage and port logic (hold multiplexers, resets on data
-registers, wide read ports) and a fully pipelined reciprocal square root, not
-from the arithmetic that the plan counted. After reworking those, the engine
-alone went from 95,053 to 45,050 cells at ``LANES`` = 1. The run records
-give the partition's count after that change, and by how much it still
-exceeds the plan.
+160,418 at 2 and 160,159 at 3, against the plan's first estimate of 26,000.
+We keep ``LANES`` = 1. The third lane adds nothing because the engine's own
+passes take one SRAM word a cycle, which feeds two lanes. The excess came from
+storage and port logic (hold multiplexers, resets on data registers, wide read
+ports) and a fully pipelined reciprocal square root, not from the arithmetic
+that the first estimate counted. After reworking those, the partition
+synthesizes to 69,135 cells (run p2).
+
+The planned size is therefore about 69,000 cells for each partition and
+28,000 for the top (28,290 in run t2), which is about 580,000 cells and 40
+SRAMs as placed. This is above the specification's 52,000 cells for a
+partition and inside the 1.5 times that its netlist may hold. We neither pad
+nor cut function to move it.
 
 Floorplan
 ---------
 
-The partition is a rectangle at 52% starting utilization. Its SRAMs take
-5,980 um2 (four 16.72 x 84 um and one 16.72 x 21.6 um). The plan's logic
-estimate of 0.12 um2 a cell gave 3,120 um2 and a core of about 139 x 125 um.
-The synthesized logic is 9,340 um2 (run p2), so the floorplan script sizes the
-core at (5,980 + 9,340) / 0.52 = 29,500 um2, 184.9 x 166.6 um at an aspect of
-0.9.
+The partition's outline, pin positions and SRAM placements are fixed numbers
+in the flow from RTL freeze on, because the ECO must keep all three. They were
+derived from the netlist of run p2, which the freeze keeps.
 
-* SRAMs lie along the edge away from the spine. The covariance pair is in the
-  west half and the weight pair in the east half, each pair with its pin edges
-  (M4, west edge of an unmirrored macro) facing a shared logic channel of at
-  least 12 um. The basis SRAM is near the centre.
+.. list-table:: Partition outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - Logic
+     - 10,013 um2
+     - synthesized cells with scan flops, ABC buffers removed (run p2)
+   * - SRAMs
+     - 5,979 um2
+     - four 16.72 x 84 um and one 16.72 x 21.6 um
+   * - Core
+     - 184.896 x 166.590 um
+     - (10,013 + 5,979) / 0.52 at an aspect of 0.9, rounded up to sites and rows
+   * - Die
+     - 189.216 x 170.910 um (32,339 um2)
+     - core and 8 rows (2.16 um) of margin on each side
+
+The die stays inside the specification's goal of 33,300 um2.
+
+* The SRAMs stand on the south edge, away from the spine, with their lower left
+  corners at y = 2.16 um and x = 2.160 (covariance, mirrored), 37.206
+  (covariance), 86.238 (basis), 135.216 (weight, mirrored) and 170.316 um
+  (weight). Each pair has its pin edges (M4, west edge of an unmirrored macro)
+  facing a channel of 18.4 um between them.
+* The basis SRAM used to stand at the centre of the core. A macro inside the
+  logic splits placement, blocks the lower routing layers and forces the grid
+  around it, so it now stands on the south edge halfway between the pairs, and
+  the logic above the SRAMs is one block.
 * Macros are flush with the core edge or at least 14 um from it, because rows
   shorter than that beside a macro get no taps.
-* Signal pins are on the edge that faces the spine, with ``clk`` at its centre.
-  Signals route up to M6. The grid has M1 and M2 rails and M5 and M6 straps, and
-  the supply pins are on M6.
+* The 357 signal pins are on the north edge on M5 at a pitch of 0.432 um, in
+  the order input link, reset, configuration, test, status and output link
+  from west to east, with ``clk`` on the track nearest the centre. The pin
+  generator writes them from the RTL's port list, so a port change shows as a
+  failed generation rather than a silently moved pin.
+* Signals route up to M6. The grid has M1 and M2 rails and M5 and M6 straps,
+  and the supply pins are on M6.
 
 The partition's signal pins are on the north edge of its unmirrored layout.
 Partitions 4 to 7 form the south row, west to east, placed R0, and 0 to 3 the
 north row, placed MX so that their pin edges face south. Both rows thus face
-the spine between them. With the partition's die of about 188 x 170 um, four
-partitions and three channels of 12 um take about 790 um, and two rows and a
-spine of about 36 um take about 380 um, so the top is about 790 x 380 um
-(2.1:1). The floorplan script computes both from the partition's outline.
-The spine holds all of the top's logic. Weight ports enter
-the south edge near the middle, snapshots the west end of the spine, APB the
-north edge, and ``clk`` the northeast corner. Signals route up to M7, and M8
-and M9 carry power down to the partitions' M6 pins.
+the spine between them. Four partitions and three channels of about 12 um
+take 791.9 um, and two rows and a spine of 35.9 um take 377.7 um. The top reads
+the partition's outline from its LEF and adds about 5 um of margin, so its die
+is 802.2 x 388.0 um (311,255 um2), inside the specification's goal of
+320,600 um2. The spine holds all of the top's logic.
+Weight ports enter the south edge near the middle, snapshots the west end of
+the spine, APB the north edge, and ``clk`` the northeast corner. Signals route
+up to M7, and M8 and M9 carry power down to the partitions' M6 pins.
 
 Clocking
 --------

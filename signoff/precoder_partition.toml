@@ -1,10 +1,14 @@
 include = "signoff/precoder_partition.limits.toml"
 design = "designs/precoder_partition.json"
 
+# The flow's work folder; make signoff passes its own with -D.
+[vars]
+work = "build/flow/partition/results/asap7/precoder_partition/base"
+
 [files]
-synth = "build/flow/partition/results/asap7/precoder_partition/base/1_synth.v"
-odb = "build/flow/partition/results/asap7/precoder_partition/base/6_final.odb"
-gds = "build/flow/partition/results/asap7/precoder_partition/base/6_final.gds"
+synth = "$work/1_2_yosys.v"
+odb = "$work/6_final.odb"
+gds = "$work/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -2,13 +2,15 @@ include = "signoff/precoder_top.limits.toml"
 design = "designs/precoder_top.json"
 patience = 4
 
+# The flow's work folder and the partition views; make signoff passes its own with -D.
 [vars]
 views = "build/flow/views"
+work = "build/flow/top/results/asap7/precoder_top/base"
 
 [files]
-synth = "build/flow/top/results/asap7/precoder_top/base/1_synth.v"
-odb = "build/flow/top/results/asap7/precoder_top/base/6_final.odb"
-gds = "build/flow/top/results/asap7/precoder_top/base/6_final.gds"
+synth = "$work/1_2_yosys.v"
+odb = "$work/6_final.odb"
+gds = "$work/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -28,25 +28,21 @@ proc put {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list [snap $x 0.054] [snap $y 2.16]] -orientation $orient
 }
 
-# COVARIANCE PAIR, WEST
-# The pair sits on the south edge, away from the spine. The west macro is mirrored so that both pin edges face the channel.
+# FROZEN SRAM PLACEMENTS
+# Fixed at RTL freeze (plan, Floorplan) for the frozen outline: lower left corners in um, on the site grid in x
+# and on the row grid in y. All five stand on the south edge, away from the spine. The covariance pair is
+# west and the weight pair east, each pair mirrored so that both pin edges face the channel between them;
+# the basis SRAM stands halfway between the pairs so that the logic above them is one block.
 lassign [sram u_cov_*u_ram] cov_west cov_east
+lassign [sram u_wgt_*u_ram] weight_west weight_east
+set basis [sram u_basis*u_ram]
 set sram_width [ord::dbu_to_microns [[$cov_west getMaster] getWidth]]
 set sram_height [ord::dbu_to_microns [[$cov_west getMaster] getHeight]]
-put $cov_west $core_left $core_bottom MY
-put $cov_east [expr {$core_left + $sram_width + $channel}] $core_bottom R0
-
-# WEIGHT PAIR, EAST
-lassign [sram u_wgt_*u_ram] weight_west weight_east
-put $weight_west [expr {$core_right - 2 * $sram_width - $channel}] $core_bottom MY
-put $weight_east [expr {$core_right - $sram_width}] $core_bottom R0
-
-# BASIS SRAM, CENTRE
-set basis [sram u_basis*u_ram]
-set basis_width [ord::dbu_to_microns [[$basis getMaster] getWidth]]
-set basis_height [ord::dbu_to_microns [[$basis getMaster] getHeight]]
-put $basis [expr {($core_left + $core_right - $basis_width) / 2}] \
-  [expr {($core_bottom + $core_top - $basis_height) / 2}] R0
+put $cov_west 2.160 2.160 MY
+put $cov_east 37.206 2.160 R0
+put $basis 86.238 2.160 R0
+put $weight_west 135.216 2.160 MY
+put $weight_east 170.316 2.160 R0
 
 foreach inst [list $cov_west $cov_east $weight_west $weight_east $basis] {
   $inst setPlacementStatus FIRM

@@ -13,13 +13,15 @@ export TOP_SDC = $(SDC_FILE)
 
 # PARTITION VIEWS
 # The partition is placed by its abstract. PARTITION_VIEWS names the folder that holds
-# precoder_partition.lef and the slow and fast Liberty views.
+# precoder_partition.lef, the slow and fast Liberty views and the routed partition's GDS.
 PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/flow/views
 export PARTITION_LEF = $(PARTITION_VIEWS)/precoder_partition.lef
 export PARTITION_SLOW_LIB = $(PARTITION_VIEWS)/precoder_partition_slow.lib
 export PARTITION_FAST_LIB = $(PARTITION_VIEWS)/precoder_partition_fast.lib
 export ADDITIONAL_LEFS = $(PARTITION_LEF)
 export ADDITIONAL_LIBS = $(PARTITION_SLOW_LIB)
+# The partition's GDS is merged into the top's at the final stage.
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)/precoder_partition.gds
 
 # LIBRARIES AND CORNERS
 export ASAP7_USE_VT = RVT LVT
@@ -42,12 +44,18 @@ export MACRO_PLACE_HALO = 2.16 2.16
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 export PDN_TCL = $(TOP_HOOKS)/pdn.tcl
+# Every flop but the synchronizers becomes a scan flop. The reset and handshake synchronizers keep
+# their plain flops and stay out of the chains, and the RTL's lockup latches keep their cell.
+export SCAN_EXCLUDE = u_reset_control.u_*_sync.* u_apb_slave.u_*_sync.* u_registers.u_*_sync.* \
+                      chain_*.u_lockup.u_cell
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/scripts/scan_replace.tcl
 
 # PLACEMENT
 export IO_PLACER_V = M7
 export IO_PLACER_H = M6
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export PRE_IO_PLACEMENT_TCL = $(TOP_HOOKS)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/scan_stitch.tcl
 export PLACE_DENSITY = 0.55
 # The partitions leave only M7 over four fifths of the die, so the routability estimate sees
 # every long net as overflow there and inflates the spine's cells until placement stalls.

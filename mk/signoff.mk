@@ -1,0 +1,26 @@
+# MAKE SIGNOFF
+# Both levels from their sources to GDS, signoff at each level, then the project's own scripts.
+# Each stage is a make of its own, so that each reads the stamps the stage before it left.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_DIR := build/signoff
+PARTITION_VARS := -D work=$(PARTITION_RESULTS)
+TOP_VARS := -D work=$(TOP_RESULTS) -D views=$(PARTITION_VIEWS)
+
+.PHONY: signoff signoff-partition signoff-top signoff-levels
+
+signoff:
+	$(MAKE) --no-print-directory partition
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory top
+	$(MAKE) --no-print-directory -k signoff-levels checks sims
+
+signoff-levels: signoff-partition signoff-top
+
+# A miss on the pending list leaves exit 0; a failure stops make only after both levels and the scripts ran.
+signoff-partition:
+	signoff run signoff/precoder_partition.toml $(PARTITION_VARS) -j $(SIGNOFF_JOBS) --record \
+	  --out $(SIGNOFF_DIR)/partition
+
+signoff-top:
+	signoff run signoff/precoder_top.toml $(TOP_VARS) -j $(SIGNOFF_JOBS) --record \
+	  --out $(SIGNOFF_DIR)/top

@@ -1,0 +1,45 @@
+# TOP FLOW
+# ORFS stages in build/flow/top, with the partition views of PARTITION_VIEWS.
+TOP_CONFIG := $(ROOT)/flow/precoder_top/config.mk
+TOP_WORK ?= $(BUILD)/flow/top
+TOP_VIEWS ?= $(PARTITION_VIEWS)
+TOP_RESULTS := $(TOP_WORK)/results/asap7/precoder_top/base
+TOP_FLOW := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+  WORK_HOME=$(TOP_WORK) NUM_CORES=$(CORES) PARTITION_VIEWS=$(TOP_VIEWS) DONT_USE_CELLS='$(DONT_USE)'
+
+TOP_SYNTH_INPUTS := $(sort $(wildcard rtl/common/*.v rtl/top/*.v)) constraints/precoder_top_func.sdc $(TOP_CONFIG)
+TOP_PLACE_INPUTS := $(sort $(wildcard flow/precoder_top/*.tcl)) scripts/scan_replace.tcl scripts/scan_stitch.tcl
+# The top is redone when the partition views change; the views' stamp carries the partition's hash.
+TOP_SYNTH_HASH := $(call hash,$(TOP_SYNTH_INPUTS),$(DONT_USE) $(notdir $(wildcard $(TOP_VIEWS)/stamp-*)))
+TOP_PLACE_HASH := $(call hash,$(TOP_PLACE_INPUTS),$(TOP_SYNTH_HASH))
+TOP_SYNTH_STAMP := $(TOP_WORK)/stamps/synth-$(TOP_SYNTH_HASH)
+TOP_PLACE_STAMP := $(TOP_WORK)/stamps/place-$(TOP_PLACE_HASH)
+TOP_ROUTE_STAMP := $(TOP_WORK)/stamps/route-$(TOP_PLACE_HASH)
+
+.PHONY: top-synth top-place top
+
+top-synth: $(TOP_SYNTH_STAMP)
+
+$(TOP_SYNTH_STAMP):
+	mkdir -p $(dir $@)
+	rm -f $(TOP_WORK)/stamps/*
+	$(TOP_FLOW) clean_synth
+	$(TOP_FLOW) synth
+	touch $@
+
+top-place: $(TOP_PLACE_STAMP)
+
+$(TOP_PLACE_STAMP): | $(TOP_SYNTH_STAMP)
+	$(TOP_FLOW) do-floorplan
+	$(TOP_FLOW) do-place
+	$(TOP_FLOW) do-3_6_place_repair_timing
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	touch $@
+
+top: $(TOP_ROUTE_STAMP)
+
+$(TOP_ROUTE_STAMP): | $(TOP_PLACE_STAMP)
+	$(TOP_FLOW) do-cts
+	$(TOP_FLOW) do-route
+	$(TOP_FLOW) do-finish
+	touch $@
