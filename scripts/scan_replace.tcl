@@ -8,10 +8,36 @@ if {$scan_enable eq "NULL"} {
   utl::error FLW 901 "No scan_en net in [$block getName]."
 }
 
+# KEPT OUT OF THE CHAINS
+# SCAN_EXCLUDE lists instance patterns, such as synchronizers and lockup latches, that keep their own
+# cell. A pattern that matches no sequential cell stops the flow, so that a renamed module is not missed.
+set excluded_patterns {}
+if {[info exists ::env(SCAN_EXCLUDE)]} {
+  set excluded_patterns $::env(SCAN_EXCLUDE)
+}
+array set pattern_hits {}
+foreach pattern $excluded_patterns {
+  set pattern_hits($pattern) 0
+}
+
 set swapped 0
+set excluded 0
 set missed {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
+  if {[llength $excluded_patterns] && [regexp {^(DFF|DHL|DLL|SDF)} $name]} {
+    set kept 0
+    foreach pattern $excluded_patterns {
+      if {[string match $pattern [$inst getName]]} {
+        incr pattern_hits($pattern)
+        set kept 1
+      }
+    }
+    if {$kept} {
+      incr excluded
+      continue
+    }
+  }
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $name -> drive flavor]} {
     if {[regexp {^(DFF|DHL|DLL|SDF)} $name] && ![string match SDFH* $name]} {
       lappend missed "[$inst getName] ($name)"
@@ -40,4 +66,12 @@ foreach inst [$block getInsts] {
 if {[llength $missed]} {
   utl::error FLW 903 "Flops without a scan twin: [join [lrange $missed 0 9] {, }]"
 }
+foreach pattern $excluded_patterns {
+  if {$pattern_hits($pattern) == 0} {
+    utl::error FLW 904 "SCAN_EXCLUDE pattern $pattern matches no flop or latch."
+  }
+}
 puts "Scan swap: $swapped flops replaced by SDFH"
+if {$excluded} {
+  puts "Scan swap: $excluded flops and latches kept out of the chains"
+}

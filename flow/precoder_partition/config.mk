@@ -50,7 +50,9 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PARTITION_HOOKS)/place_report.tcl
 export PRE_CTS_TCL = $(PARTITION_HOOKS)/cts_pre.tcl
 export POST_CTS_TCL = $(PARTITION_HOOKS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# SLVT clock buffers: with LVT the registers sat 342 ps behind the clock pin at SS, which leaves the top's trunk
+# too little of the 595 ps allowed to any flop.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
