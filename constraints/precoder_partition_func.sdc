@@ -4,9 +4,12 @@ set_clock_uncertainty -setup 40 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-# Functional mode holds scan shift and test mode off.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# Functional mode holds scan shift and test mode off. The flow leaves both free (PRC_FLOW), because
+# its repair skips nets held by case analysis: scan_en would stay one unbuffered net to every scan flop.
+if {![info exists ::env(PRC_FLOW)]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

@@ -5,9 +5,12 @@ set_clock_uncertainty -setup 40 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
 
 # MODE
-# Functional mode holds scan shift and test mode off.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# Functional mode holds scan shift and test mode off. The flow leaves both free (PRC_FLOW), because
+# its repair skips nets held by case analysis: scan_en would stay one unbuffered net to every scan flop.
+if {![info exists ::env(PRC_FLOW)]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # CROSSINGS
 # clk and pclk are asynchronous and meet only in the APB handshake and the reset synchronizers.

@@ -257,10 +257,16 @@ own tree from its clock pin.
 Every sink of both levels is clocked within one window of 500 ps plus or minus
 50 ps, which keeps the insertion delay under the specification's 595 ps and the
 skew under 100 ps. The top tree therefore delays the spine's register groups by
-about the partitions' internal latency (about 200 ps). A top flop clocked at the
-partition pins' latency would be about 200 ps early against the partition flops
-and would fail hold into every drop register. SRAM clock pins are taken off the
-macro tree and driven from the register tree.
+about the partitions' internal latency. A top flop clocked at the partition
+pins' latency would be that much early against the partition flops and would
+fail hold into every drop register. SRAM clock pins are taken off the macro
+tree and driven from the leaves of their own clock's register tree.
+
+The partition's tree on LVT buffers put its registers 342 ps behind the clock
+pin at SS, which would leave the trunk about 250 ps for some 900 um from the
+northeast pin to the farthest partition. On SLVT buffers the same tree gives
+284 ps (run p3), so both trees use SLVT buffers, and the top's delay chains
+start from that figure.
 
 Clock gates (the ``prc_icg`` wrapper) sit on the lanes, the Lanczos vector
 registers, the snapshot register and the spine slices, enabled by activity. The

@@ -9,6 +9,9 @@ ASAP7 := $(FLOW_HOME)/platforms/asap7
 
 include $(PARTITION_HOOKS)/synth.mk
 
+# The flow times scan and functional paths together (constraints, MODE).
+export PRC_FLOW = 1
+
 # LIBRARIES AND CORNERS
 # LVT first, so that flops and clock buffers are LVT. SLVT is held to the specification's share by repair.
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -53,7 +56,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # SLVT clock buffers: with LVT the registers sat 342 ps behind the clock pin at SS, which leaves the top's trunk
 # too little of the 595 ps allowed to any flop.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
-export HOLD_SLACK_MARGIN = 15
+# Flat timing reads hold inside a block some 5 ps worse than the block alone, so the block keeps 6 ps.
+export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 

@@ -10,6 +10,8 @@ export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.v)) \
                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.v))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/precoder_top_func.sdc
 export TOP_SDC = $(SDC_FILE)
+# The flow times scan and functional paths together (constraints, MODE).
+export PRC_FLOW = 1
 
 # PARTITION VIEWS
 # The partition is placed by its abstract. PARTITION_VIEWS names the folder that holds
@@ -66,14 +68,15 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 600}
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_HOOKS)/place_report.tcl
 
 # CLOCK TREE
-# The chain length is the first guess for the partitions' internal latency. POST CTS trims
-# each column to measure.
-export PARTITION_CLOCK_LATENCY = 200
-export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_R
+# The partition's registers sit 284 ps behind its clock pin at SS (run p3). The delay chains hold the
+# spine's registers back by that much, and POST CTS trims each column to measure. SLVT buffers carry
+# the trunk, which must reach the farthest partition within what the 595 ps allowed at any flop leaves.
+export PARTITION_CLOCK_LATENCY = 284
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export CLOCK_REPEATER_SPACING = 60
 export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
-export CLOCK_DELAY_STAGES = 6
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export CLOCK_DELAY_STAGES = 8
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export PRE_CTS_TCL = $(TOP_HOOKS)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_HOOKS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
