@@ -17,7 +17,9 @@ Ports of the top
 
 All stream ports are AXI4-Stream without ``tkeep`` or ``tstrb``. A transfer
 takes place on a rising edge of ``clk`` with ``tvalid`` and ``tready`` both
-high.
+high. An input port accepts a beat in every cycle while the partitions take
+their beats at the rate of the input link (see `Partition ports`_), so a burst
+of frames to idle partitions passes the port without a wait.
 
 .. list-table::
    :header-rows: 1
@@ -388,8 +390,14 @@ A window end reaches the partition in band, as a one-beat frame on the input
 link with ``in_kind`` = 1, ``in_last`` = 1 and ``in_user[7]`` = 1. A snapshot
 beat has ``in_user[7]`` = 0. Every partition gets every window end.
 
-The input link carries whole frames of one kind. The partition may hold
-``in_ready`` low at any beat. ``in_drop`` comes only with ``in_last``.
+The input link carries whole frames of one kind, at one beat per cycle at
+most. The spine moves a beat onto the link in every cycle in which it holds one
+for the partition and ``in_ready`` is high. The partition keeps ``in_ready``
+high while its input queue is not full, and the queue accepts a beat in every
+such cycle. An idle partition, with no frame, snapshot or run in progress,
+empties the queue as fast as it fills and takes a whole frame in as many cycles
+as the frame has beats. A partition whose queue is full may hold ``in_ready``
+low at any beat. ``in_drop`` comes only with ``in_last``.
 ``out_last`` marks the last beat of each projected frame, and ``out_user`` is
 the frame's ``tuser``. The partition sends its frames in the order in which
 their last beats arrived, and keeps ``out_valid`` high and the beat steady

@@ -1,5 +1,5 @@
 # TESTS
-.PHONY: unit bench bench-partition mutants
+.PHONY: unit bench bench-partition mutants mutants-partition coverage
 unit:
 	status=0; \
 	for dir in tests/unit/*/; do \
@@ -17,3 +17,13 @@ bench-partition:
 mutants:
 	signoff run signoff/precoder_top.toml --only mutants --out build/signoff/mutants_top
 
+# The partition's own draw takes 15 to 20 minutes, so CI leaves it out.
+mutants-partition:
+	signoff run signoff/precoder_partition.toml --only mutants --out build/signoff/mutants_partition
+
+# Both levels run even when the first fails, so that one run gives both sets of figures.
+coverage:
+	status=0; \
+	signoff run signoff/precoder_top.toml --only coverage --out build/signoff/coverage_top || status=1; \
+	signoff run signoff/precoder_partition.toml --only coverage --out build/signoff/coverage_partition || status=1; \
+	exit $$status

@@ -49,3 +49,11 @@ reason = "asynchronous resets, captured and released through the reset synchroni
 scheme = "synchroniser"
 from = ["apb_*"]
 reason = "APB request and acknowledge toggles cross between pclk and clk through two-flop synchronizers"
+
+# A window of 256 snapshots reaches bit 8 of the snapshot counts. It simulates as long as the twelve
+# runs of the design file together, so it runs beside them.
+[[extra_bench]]
+top = "precoder_top_tb"
+files = ["tb/precoder_top_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=long_window +seed=1"]

@@ -8,6 +8,7 @@ module precoder_top_tb;
   localparam logic [11:0] WINDOW_SLOTS = 12'h008;
   localparam logic [11:0] NULL_LEVEL = 12'h018;
   localparam logic [11:0] LANCZOS_STEPS = 12'h010;
+  localparam logic [11:0] BREAKDOWN_LEVEL = 12'h014;
   localparam logic [11:0] COV_SHIFT = 12'h00C;
   localparam logic [11:0] ERR_WGT_FRAMES = 12'h020;
   localparam logic [11:0] ERR_SNP_FRAMES = 12'h024;
@@ -15,7 +16,7 @@ module precoder_top_tb;
   localparam logic [11:0] WINDOW_COUNT = 12'h02C;
   localparam logic [11:0] PART_STATUS = 12'h040;
 
-  localparam int STREAM_DEPTH = 8192;
+  localparam int STREAM_DEPTH = 32768;
   localparam int EXPECT_DEPTH = 16384;
   localparam int TABLE_DEPTH = 256;
   localparam int BOUNDARY_MARGIN = 48;   // window end insertion and spine latency after the slot boundary
@@ -307,6 +308,36 @@ module precoder_top_tb;
       first = snp_mem[i][144];
     end
   endtask
+
+  // LINK RATE
+  // The beats of a burst to idle partitions must pass each stream port at one beat a cycle,
+  // since every partition takes such frames at that rate.
+  int wgt_burst;                 // beats of the burst still to be accepted
+  int snp_burst;
+
+  initial begin
+    wgt_burst = 0;
+    snp_burst = 0;
+  end
+
+  always @(posedge clk) begin
+    if (wgt_burst > 0 && s_axis_wgt_tvalid) begin
+      if (!s_axis_wgt_tready) begin
+        fail($sformatf("weight port held in a burst to idle partitions, %0d beats before its end", wgt_burst));
+        wgt_burst = 0;
+      end else begin
+        wgt_burst--;
+      end
+    end
+    if (snp_burst > 0 && s_axis_snp_tvalid) begin
+      if (!s_axis_snp_tready) begin
+        fail($sformatf("snapshot port held in a burst to idle partitions, %0d beats before its end", snp_burst));
+        snp_burst = 0;
+      end else begin
+        snp_burst--;
+      end
+    end
+  end
 
   // OUTPUT CHECK
   int out_frame;
@@ -615,6 +646,14 @@ module precoder_top_tb;
                    partition, snapshots));
   endtask
 
+  // Waits until every PART_STATUS that the point checks shows its snapshot count and no run.
+  task automatic wait_checked_status(input int point);
+    for (int i = 0; chk_mem[i][159:152] != 8'hFF; i++)
+      if (int'(chk_mem[i][159:152]) == point && chk_mem[i][139:128] >= PART_STATUS
+          && chk_mem[i][139:128] < PART_STATUS + 12'd32)
+        wait_status(int'(chk_mem[i][139:130] - PART_STATUS[11:2]), int'(chk_mem[i][31:16]));
+  endtask
+
   // SLOT SEQUENCER
   // The write that sets ENABLE takes effect between its setup phase and its
   // completion, so every slot boundary is known to within that interval.
@@ -685,6 +724,7 @@ module precoder_top_tb;
   task automatic test_workload();
     watchdog_cycles = 70000;
     start_slots(12000, 400000);
+    snp_burst = 8 * 8;
     snp_phase = 1;
     wait_sent(1, 1);
     check_first_beats(1, enable_early, boundary_early(1));
@@ -696,23 +736,43 @@ module precoder_top_tb;
     check_regs(1);
   endtask
 
+  // More than 256 snapshots a partition in one window, so that bit 8 of every snapshot count is
+  // set. The runs keep one vector to save time, and the first slot is long enough for the port to
+  // take every snapshot, since each partition drains one in about 540 cycles.
+  task automatic test_long_window();
+    watchdog_cycles = 200000;
+    apb_write(LANCZOS_STEPS, 1);
+    start_slots(142000, 32'h00FFFFFF);
+    snp_phase = 1;
+    wait_sent(1, 1);
+    check_first_beats(1, enable_early, boundary_early(1));
+    wait_cycle(boundary_late(1));
+    wait_checked_status(1);
+    wgt_phase = 2;
+    wait_frames(2);
+    check_regs(1);
+  endtask
+
   // Four partitions take two frames of each PRG with the output held. A third
   // frame of a PRG then waits until the oldest of its PRG has left.
   task automatic fill_partitions(input int phase);
     ready_hold = 1;
+    wgt_burst = 4 * 64;
     wgt_phase = phase;
     wait_hold(0);
     wgt_release = 1;
     repeat (300) @(posedge clk);
     ready_hold = 0;
     wait_frames(phase);
+    if (wgt_burst != 0)
+      fail($sformatf("%0d beats of the burst never offered", wgt_burst));
   endtask
 
   task automatic test_backpressure();
-    wgt_stall = 40;
-    snp_stall = 40;
     fill_partitions(1);
     fill_partitions(2);
+    wgt_stall = 40;
+    snp_stall = 40;
     ready_stall = 8;
     wgt_phase = 3;
     wait_frames(3);
@@ -774,6 +834,7 @@ module precoder_top_tb;
 
   task automatic test_full_rank();
     logic [31:0] value;
+    apb_write(LANCZOS_STEPS, 15);
     start_slots(6600, 32'h00FFFFFF);
     snp_phase = 1;
     wait_sent(1, 1);
@@ -814,6 +875,21 @@ module precoder_top_tb;
     check_regs(2);
     before_boundary(3, "third window's work");
     apb_write(CTRL, 0);
+
+    // Corner data in a fourth window with one vector a run: a tiny covariance that breaks down
+    // at the start only at a high level, saturating sums, zero snapshots and one bit on one antenna.
+    apb_write(COV_SHIFT, 0);
+    apb_write(LANCZOS_STEPS, 0);
+    apb_write(BREAKDOWN_LEVEL, 32'h7000);
+    start_slots(2300, 32'h00FFFFFF);
+    snp_phase = 4;
+    wait_sent(1, 4);
+    check_first_beats(4, enable_early, boundary_early(1));
+    wait_cycle(boundary_late(1));
+    wait_checked_status(3);
+    wgt_phase = 5;
+    wait_frames(5);
+    check_regs(3);
   endtask
 
   task automatic test_window_swap();
@@ -1082,6 +1158,23 @@ module precoder_top_tb;
       end
     end
 
+    // accesses that start after rst_n has fallen
+    for (int lead = 0; lead < 2; lead++) begin
+      @(posedge pclk);
+      #2.0;
+      fork
+        pulse_resets(1, 0, 60.0);
+        begin
+          repeat (lead) @(posedge pclk);
+          apb_access(0, NULL_LEVEL, 0, rdata, error, aborted, start, finish, length);
+        end
+      join
+      if (!error || rdata != 0)
+        fail($sformatf("read set up %0d pclk cycles after rst_n fell: pslverr %0d prdata %08x, expected 1 and 0",
+                       lead + 1, error, rdata));
+      repeat (9) @(posedge pclk);
+    end
+
     // everything works afterwards
     pulse_resets(1, 1, 60.0);
     repeat (9) @(posedge pclk);
@@ -1127,10 +1220,11 @@ module precoder_top_tb;
       "malformed": test_malformed();
       "empty_window": test_empty_window();
       "window_swap": test_window_swap();
-      "dft_beam": run_one_window(2800);
+      "dft_beam": run_one_window(3600);
       "full_rank": test_full_rank();
       "near_subspace": test_near_subspace();
       "dual_pol": run_one_window(2600);
+      "long_window": test_long_window();
       default: fatal("unknown test");
     endcase
 
