@@ -19,8 +19,8 @@ signoff-levels: signoff-partition signoff-top
 # A miss on the pending list leaves exit 0; a failure stops make only after both levels and the scripts ran.
 signoff-partition:
 	signoff run signoff/precoder_partition.toml $(PARTITION_VARS) -j $(SIGNOFF_JOBS) --record \
-	  --out $(SIGNOFF_DIR)/partition
+	  --out $(SIGNOFF_DIR)/precoder_partition
 
 signoff-top:
 	signoff run signoff/precoder_top.toml $(TOP_VARS) -j $(SIGNOFF_JOBS) --record \
-	  --out $(SIGNOFF_DIR)/top
+	  --out $(SIGNOFF_DIR)/precoder_top
