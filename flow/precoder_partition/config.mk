@@ -58,10 +58,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 # Flat timing reads hold inside a block some 5 ps worse than the block alone, so the block keeps 6 ps.
 export HOLD_SLACK_MARGIN = 6
-export SETUP_SLACK_MARGIN = 0
+# Global routing read 100 ps worse than the tree's estimate (run p3), so placement and the tree keep 30 ps.
+export SETUP_SLACK_MARGIN = 30
 export TNS_END_PERCENT = 100
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(PARTITION_HOOKS)/route_pre.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4
