@@ -70,3 +70,6 @@ set_input_delay {*}$outside -max $link_in [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $link_out [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# Under case analysis outside the flow, timed like the link inside it.
+set_input_delay {*}$outside -max $link_in [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]

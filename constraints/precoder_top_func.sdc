@@ -80,3 +80,6 @@ set_input_delay {*}$bus -max 4000 [get_ports {scan_in[8]}]
 set_input_delay {*}$bus -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$bus -max 4000 [get_ports {scan_out[8]}]
 set_output_delay {*}$bus -min 0 [get_ports {scan_out[8]}]
+# Under case analysis outside the flow, timed like the core's scan ports inside it.
+set_input_delay {*}$core -max 500 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
