@@ -160,3 +160,50 @@ with ``+period_ns=1.25`` and ``pclk`` at 10 ns. The twelve runs take under
      - Half the snapshots on antennas 0 to 15, half at 0.9 of that on 16 to 31.
        ``K`` is at least 2 and the leakage into both channels falls by 30 dB.
      - S1
+
+The extra bench ``long_window`` runs beside the twelve, because it simulates
+as long as they do together. One window of 256 snapshots per partition reaches
+bit 8 of the snapshot counts in ``PART_STATUS``, and its runs and frames are
+checked against the model like the others.
+
+The input ports must not hold a burst of frames to idle partitions. The
+fill phases of ``backpressure`` (four frames of 8 layers to four idle
+partitions, 256 beats back to back) and the first snapshots of ``workload``
+fail on any cycle with ``tvalid`` high and ``tready`` low within them. This is
+the link rate that the interface states for the partition input link.
+
+The top's unit test (``tests/unit/top``) measures every beat from the
+ingress port to the input register of its partition, with stand-in
+partitions, and fails above 5 cycles. The sign-off bench cannot do this,
+because it may not reference inside the design.
+
+Coverage and mutants
+--------------------
+
+``make coverage`` runs signoff's coverage check at both levels, and
+``make mutants`` and ``make mutants-partition`` the mutant draws. Run r08
+gives the figures: 99.6% of lines and 99.1% of branches at the top, 99.5% and
+98.9% at the partition. The top's draw kills 30 of 30 mutants in all modules
+and 19 of 20 in control, and the partition's 26 of 30 and 18 of 20. Each
+survivor is explained in the run record.
+
+Netlist simulations
+-------------------
+
+``make scan-shift`` traces every chain of the routed netlists from
+``scan_in`` to ``scan_out`` (the top with the partition's netlist as its
+cell), counts its flops, inversions and lockup latches, and requires every
+scan flop to be on exactly one chain and every element of a chain to be
+clocked from one port. Verilator then shifts a pseudo-random pattern through
+all chains at once with ``scan_en`` and ``test_mode`` high and compares each
+``scan_out`` with the pattern sent a chain length earlier, inverted where the
+chain inverts. The simulation has no delays, so shift hold is left to timing.
+
+``make four-state`` runs the top's RTL in Icarus from an unknown state,
+releases both resets together after 100 ns with idle inputs, and fails on any
+unknown value of ``tready``, ``tvalid``, ``tlast``, ``apb_pready`` or
+``apb_pslverr`` in the next 800 cycles. ``make four-state-partition`` does the
+same for the partition's routed netlist on cell models from Liberty, which are
+less optimistic about unknowns than RTL. ``make sims-selftest`` passes only if
+each check fails on a bad input: a cut chain, a scan enable tied low, an
+output valid fed from itself, and a valid register without its reset.

@@ -107,7 +107,7 @@ views-early: $(EARLY_VIEWS_STAMP)
 
 $(EARLY_VIEWS_STAMP): | $(GP_STAMP)
 	rm -rf $(EARLY_VIEWS) && mkdir -p $(EARLY_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  PRC_VIEWS=1 VIEW_CORNER=$$corner VIEW_ODB=$(GP_ODB) VIEW_DIR=$(EARLY_VIEWS) \
 	    VIEW_SDC=constraints/precoder_partition_func.sdc \
 	    openroad -no_init -exit -threads $(CORES) scripts/partition_views.tcl \

@@ -120,13 +120,16 @@ foreach pair {u_cov_* u_wgt_*} half {west east} {
   puts [format "Pair %s: channel %.2f um" $pair $channel]
 }
 
+# Every SRAM stands on the south edge, away from the spine, and the basis SRAM halfway between the pairs.
 foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box yMin] != [$core yMin]} {
+    fail [format "%s is %.2f um above the south edge of the core" [$inst getName] [um [expr {[$box yMin] - [$core yMin]}]]]
+  }
   if {[string match "u_basis*" [$inst getName]]} {
-    set box [$inst getBBox]
     set off_x [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $core_middle)}]]
-    set off_y [um [expr {abs(([$box yMin] + [$box yMax]) / 2 - ([$core yMin] + [$core yMax]) / 2)}]]
-    if {$off_x > 0.1 * [um [$core dx]] || $off_y > 0.1 * [um [$core dy]]} {
-      fail [format "basis SRAM %.1f, %.1f um from the core centre" $off_x $off_y]
+    if {$off_x > 0.1 * [um [$core dx]]} {
+      fail [format "basis SRAM %.1f um from the middle of the south edge" $off_x]
     }
   }
 }
