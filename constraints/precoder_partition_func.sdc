@@ -9,6 +9,12 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 if {![info exists ::env(PRC_FLOW)]} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
+} else {
+  # In the flow only, where both ports are free. scan_en changes between shift and capture on the
+  # 100 MHz test clock, and test_mode holds still through a test. Every sign-off mode holds both
+  # constant, so these paths get the test clock's 10 ns rather than repair toward one cycle.
+  set_multicycle_path 8 -setup -from [get_ports {scan_en test_mode}]
+  set_multicycle_path 7 -hold -from [get_ports {scan_en test_mode}]
 }
 
 # DERATES

@@ -35,10 +35,15 @@ name = "shift"
 sdc = ["constraints/precoder_top_shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "chain_entry[0].u_lockup.u_cell/D" = 0, "chain_entry[1].u_lockup.u_cell/D" = 0, "chain_entry[2].u_lockup.u_cell/D" = 0, "chain_entry[3].u_lockup.u_cell/D" = 0, "chain_entry[16].u_lockup.u_cell/D" = 0, "chain_entry[17].u_lockup.u_cell/D" = 0, "chain_entry[18].u_lockup.u_cell/D" = 0, "chain_entry[19].u_lockup.u_cell/D" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are inserted by the flow's own scripts after synthesis"
+reason = "the flow makes every flop but the synchronizers a scan flop and puts spine flops at both ends of chains 0 to 7 and into chain 8, so scan_out and the entry latches of each row's first partition are fed differently from the RTL; functional mode ignores both"
+
+[[allow]]
+what = "latch"
+names = ["chain_entry*.u_lockup.u_cell", "chain_exit*.u_lockup.u_cell"]
+reason = "scan lockup latches, open while clk is low, ahead of every partition that a top chain enters and behind the last one that it leaves"
 
 [[crossing]]
 scheme = "reset"

@@ -57,7 +57,9 @@ export IO_PLACER_V = M7
 export IO_PLACER_H = M6
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export PRE_IO_PLACEMENT_TCL = $(TOP_HOOKS)/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/scan_enable.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(TOP_HOOKS)/scan_ports.tcl
 export PLACE_DENSITY = 0.55
 # The partitions leave only M7 over four fifths of the die, so the routability estimate sees
 # every long net as overflow there and inflates the spine's cells until placement stalls.

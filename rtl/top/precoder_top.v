@@ -431,22 +431,40 @@ module precoder_top (
   assign m_axis_prj_tvalid = projected_valid & core_early_rst_n;
 
   // SCAN
+  // Chain c runs through chain c mod 4 of the four partitions of row c / 4, west to east. A lockup
+  // latch sits ahead of every partition and behind the last, so one latch parts each pair of them.
+  // The flow puts a stretch of the spine's clk flops at each end of chains 0 to 7, so that every port
+  // meets a flop, and stitches the pclk flops into chain 8.
   wire [31:0] partition_scan_in;     // partition n at [4n +: 4]
   wire [31:0] partition_scan_out;
+  wire [31:0] entry_scan;            // into the latch ahead of partition n, at [4n +: 4]
 
+  genvar position;
+  genvar chain;
+  generate
+    for (position = 0; position < 32; position = position + 1) begin : chain_entry
+      if (position % 16 < 4) begin : from_pin
+        assign entry_scan[position] = scan_in[position / 16 * 4 + position % 4];
+      end else begin : from_partition
+        assign entry_scan[position] = partition_scan_out[position - 4];
+      end
 
-  // Chain c runs through chain c mod 4 of partitions 4(c/4) to 4(c/4)+3 in order.
-  // Chain 8 holds the pclk flops, which scan insertion stitches later.
-  assign partition_scan_in[3:0] = scan_in[3:0];
-  assign partition_scan_in[7:4] = partition_scan_out[3:0];
-  assign partition_scan_in[11:8] = partition_scan_out[7:4];
-  assign partition_scan_in[15:12] = partition_scan_out[11:8];
-  assign partition_scan_in[19:16] = scan_in[7:4];
-  assign partition_scan_in[23:20] = partition_scan_out[19:16];
-  assign partition_scan_in[27:24] = partition_scan_out[23:20];
-  assign partition_scan_in[31:28] = partition_scan_out[27:24];
-  assign scan_out[3:0] = partition_scan_out[15:12];
-  assign scan_out[7:4] = partition_scan_out[31:28];
+      prc_lockup u_lockup (
+        .clk (clk),
+        .d   (entry_scan[position]),
+        .q   (partition_scan_in[position])
+      );
+    end
+
+    for (chain = 0; chain < 8; chain = chain + 1) begin : chain_exit
+      prc_lockup u_lockup (
+        .clk (clk),
+        .d   (partition_scan_out[chain / 4 * 16 + 12 + chain % 4]),
+        .q   (scan_out[chain])
+      );
+    end
+  endgenerate
+
   assign scan_out[8] = scan_in[8];
 
   // PARTITION STATIONS

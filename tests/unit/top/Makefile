@@ -1,9 +1,10 @@
 ROOT     := $(abspath ../../..)
 OUT      := $(ROOT)/build/unit_top
-STANDIN  ?= standin_partition.v icg_cell.v
-BLACKBOX ?= partition_blackbox.v icg_blackbox.v
+STANDIN  ?= standin_partition.v icg_cell.v latch_cell.v
+BLACKBOX ?= partition_blackbox.v icg_blackbox.v latch_blackbox.v
 RTL      := $(wildcard $(ROOT)/rtl/top/*.v) $(ROOT)/rtl/common/prc_icg.v \
-            $(ROOT)/rtl/common/prc_sync.v $(ROOT)/rtl/common/prc_reset_sync.v
+            $(ROOT)/rtl/common/prc_sync.v $(ROOT)/rtl/common/prc_reset_sync.v \
+            $(ROOT)/rtl/common/prc_lockup.v
 SEED     ?= 0
 
 .PHONY: sim lint synth

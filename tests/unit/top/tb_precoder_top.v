@@ -268,6 +268,120 @@ module tb_precoder_top;
     end
   end
 
+  // INGRESS LATENCY MONITOR
+  // Every beat is timed from its transfer at the port to its transfer into the partition's input
+  // register, and the bound of 5 cycles holds for every partition. A beat is judged only if nothing
+  // held its stream while it was in flight or in the 5 cycles before: a stalled link, a frame of the
+  // other stream or a window end on any link, a held port or a full order queue. The spine is a
+  // broadcast bus, so a stall at one partition holds the beats of every other, and its registered
+  // ready carries a stall upstream one slice a cycle, so a stall still holds beats that enter later.
+  localparam LATENCY_LIMIT = 5;
+  reg [127:0] flight_data [0:2047];     // stream k, partition n, entry e at [1024k + 128n + e]
+  integer     flight_cycle [0:2047];
+  integer     flight_write [0:15];
+  integer     flight_read [0:15];
+  integer     held_cycle [0:1];         // last cycle in which anything held the stream
+  integer     judged [0:1];
+  integer     unjudged [0:1];
+  integer     worst [0:15];
+  integer     target, stream, slot, start, beat_latency;
+  integer     wgt_target, snp_target;
+  reg         wgt_in_frame, snp_in_frame;
+  reg         matched;
+  reg [1:0]   held;
+
+  task flight_push(input integer kind, input integer partition, input [127:0] data);
+    begin
+      slot = 8 * kind + partition;
+      if (flight_write[slot] - flight_read[slot] >= 128) begin
+        fail("more than 128 beats in flight to one partition");
+      end else begin
+        flight_data[128 * slot + flight_write[slot] % 128] = data;
+        flight_cycle[128 * slot + flight_write[slot] % 128] = cycle;
+        flight_write[slot] = flight_write[slot] + 1;
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (model_clear) begin
+      for (slot = 0; slot < 16; slot = slot + 1) begin
+        flight_write[slot] = 0;
+        flight_read[slot] = 0;
+      end
+      held_cycle[0] = cycle;
+      held_cycle[1] = cycle;
+      wgt_in_frame = 0;
+      snp_in_frame = 0;
+    end else begin
+      // beats at the ports, routed by the first beat of their frame
+      if (wgt_tvalid && wgt_tready) begin
+        if (!wgt_in_frame) wgt_target = wgt_tuser[4:2];
+        flight_push(0, wgt_target, wgt_tdata);
+        wgt_in_frame = !wgt_tlast;
+      end
+      if (snp_tvalid && snp_tready) begin
+        if (!snp_in_frame) snp_target = snp_tuser;
+        flight_push(1, snp_target, snp_tdata);
+        snp_in_frame = !snp_tlast;
+      end
+
+      // beats into the partitions
+      for (target = 0; target < 8; target = target + 1) begin
+        if (dut.link_in_valid[target] && dut.link_in_ready[target] &&
+            !(dut.link_in_kind[target] && dut.link_in_user[8*target+7])) begin
+          stream = dut.link_in_kind[target];
+          slot = 8 * stream + target;
+          matched = 0;
+          while (!matched && flight_read[slot] < flight_write[slot]) begin
+            if (flight_data[128 * slot + flight_read[slot] % 128] === dut.link_in_data[128*target +: 128]) begin
+              matched = 1;
+              start = flight_cycle[128 * slot + flight_read[slot] % 128];
+              beat_latency = cycle - start;
+              if (held_cycle[stream] < start - LATENCY_LIMIT) begin
+                judged[stream] = judged[stream] + 1;
+                if (beat_latency > worst[slot]) worst[slot] = beat_latency;
+                if (beat_latency > LATENCY_LIMIT) begin
+                  fail("port to partition input register above 5 cycles");
+                  $display("  %0s beat to partition %0d: %0d cycles, from cycle %0d",
+                           stream ? "snapshot" : "weight", target, beat_latency, start);
+                end
+              end else begin
+                unjudged[stream] = unjudged[stream] + 1;
+              end
+            end
+            flight_read[slot] = flight_read[slot] + 1;
+          end
+          if (!matched) fail("beat at a partition input that no port sent to it");
+        end
+      end
+
+      // what held each stream in this cycle
+      held = {snp_tvalid && !snp_tready, (wgt_tvalid && !wgt_tready) || dut.u_order_fifo.full};
+      for (target = 0; target < 8; target = target + 1) begin
+        if (dut.link_in_valid[target]) begin
+          if (!dut.link_in_ready[target]) held = 2'b11;
+          if (dut.link_in_kind[target]) held[0] = 1'b1;
+          if (!dut.link_in_kind[target] || dut.link_in_user[8*target+7]) held[1] = 1'b1;
+        end
+      end
+      if (held[0]) held_cycle[0] = cycle;
+      if (held[1]) held_cycle[1] = cycle;
+    end
+  end
+
+  task report_latency;
+    integer p;
+    begin
+      for (p = 0; p < 8; p = p + 1)
+        $display("  partition %0d: worst weight beat %0d cycles, worst snapshot beat %0d cycles",
+                 p, worst[p], worst[8 + p]);
+      $display("  judged %0d weight and %0d snapshot beats, %0d and %0d held on the way",
+               judged[0], judged[1], unjudged[0], unjudged[1]);
+      if (judged[0] == 0 || judged[1] == 0) fail("the latency check judged no beat of a stream");
+    end
+  endtask
+
   // APB MASTER
   integer apb_cycles;
   reg [31:0] apb_data;
@@ -540,6 +654,18 @@ module tb_precoder_top;
       snp_expect_write[n] = 0;
       snp_expect_read[n] = 0;
     end
+    for (n = 0; n < 16; n = n + 1) begin
+      flight_write[n] = 0;
+      flight_read[n] = 0;
+      worst[n] = 0;
+    end
+    for (n = 0; n < 2; n = n + 1) begin
+      held_cycle[n] = 0;
+      judged[n] = 0;
+      wgt_in_frame = 0;
+      snp_in_frame = 0;
+      unjudged[n] = 0;
+    end
     w_active = 0;
     s_active = 0;
     set_partitions(100, 100);
@@ -638,6 +764,14 @@ module tb_precoder_top;
     if (worst_weight > 5 || worst_snapshot > 5) fail("port to partition input register above 5 cycles");
     drain;
     check_markers;
+
+    // EVERY BEAT
+    $display("test: latency of every beat, frames back to back");
+    for (i = 0; i < 32; i = i + 1) send_weight((5 * i + 3) % 32, 1 + i % 8);
+    for (i = 0; i < 64; i = i + 1) send_snapshot((3 * i + 7) % 8);
+    drain;
+    check_markers;
+    $display("  judged %0d weight and %0d snapshot beats", judged[0], judged[1]);
 
     // RANDOM TRAFFIC
     $display("test: random traffic with windows and backpressure");
@@ -839,11 +973,10 @@ module tb_precoder_top;
       scan_in = $random;
       #1;
       if (scan_out[8] !== scan_in[8]) fail("scan chain 8");
+      if (i >= 4 && scan_out[7:0] !== scan_history[3][7:0]) fail("scan chains 0 to 7");
       @(posedge clk);
       for (k = 7; k > 0; k = k - 1) scan_history[k] = scan_history[k - 1];
       scan_history[0] = scan_in;
-      #1;
-      if (i >= 4 && scan_out[7:0] !== scan_history[3][7:0]) fail("scan chains 0 to 7");
     end
     scan_en = 0;
 
@@ -878,6 +1011,8 @@ module tb_precoder_top;
 
     // END
     wait_clk(20);
+    $display("test: latency of every beat over the whole test");
+    report_latency;
     if (errors == 0) $display("PASS precoder_top unit test");
     else $display("FAIL precoder_top unit test: %0d errors", errors);
     $finish;
