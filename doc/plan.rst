@@ -330,6 +330,16 @@ Flat timing of both levels with extracted parasitics at SS (setup) and FF
 (hold), with 5% OCV and 40/8 ps uncertainty, is the sign-off view of the
 boundary paths.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``76b6c24``. The partition's RTL has not
+changed since ``e65c67b`` (its timing pass), and the top's last change adds the
+scan lockup latches. From the freeze on, the partition's outline, pin
+positions and SRAM placements are fixed numbers in the flow (see
+`Floorplan`_), CI measures coverage, and a change to the RTL goes through the
+ECO process of the next section.
+
 ECO provision
 -------------
 
