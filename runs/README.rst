@@ -100,3 +100,49 @@ changed the design are beside this file.
      - 
      - 
      - passed, 75 min
+   * - r08
+     - bench checks for the link rate and a 256-snapshot window, coverage,
+       partition mutants (:doc:`r08_tests`)
+     - RTL bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci2
+     - ``.ci/run`` from clean clones, parts side by side (:doc:`r09_ci`)
+     - partition global placement, early checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 21 min, floorplan check failed (fixed in ``4fdbd3e``)
+   * - p3
+     - partition on the frozen floorplan, SLVT tree (:doc:`r10_partition_p3`)
+     - global routing, stopped in the antenna check
+     - -0.101 (GRT)
+     - -1.201 (GRT)
+     - -0.023 (FF, tree)
+     - 0
+     - 
+     - 17,337 (after the tree)
+   * - s1
+     - ``make signoff`` from a clean clone of ``4f191c2``
+     - stopped at placement repair: 14,840 unconstrained scan enables
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - s2
+     - ``make signoff`` from a clean clone of ``02f7fc8``
+     - stopped at placement repair: -0.998 ns at 10,820 scan enables
+     - -0.998
+     - -4,116.8
+     - 
+     - 
+     - 
+     - 
