@@ -19,6 +19,7 @@ all: signoff
 #   mk/sims.mk       scan shift and four-state simulations of the netlists
 #   mk/signoff.mk    make signoff: both levels to GDS, signoff at each level, own scripts, record
 #   mk/ci.mk         what CI runs
+#   mk/eco.mk        the partition ECO on a patched copy
 include mk/common.mk
 include mk/partition.mk
 include mk/top.mk
@@ -27,3 +28,4 @@ include mk/checks.mk
 include mk/sims.mk
 include mk/signoff.mk
 include mk/ci.mk
+include mk/eco.mk
