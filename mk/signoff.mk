@@ -24,3 +24,12 @@ signoff-partition:
 signoff-top:
 	signoff run signoff/precoder_top.toml $(TOP_VARS) -j $(SIGNOFF_JOBS) --record \
 	  --out $(SIGNOFF_DIR)/precoder_top
+
+# LAYOUT PICTURES
+# Small pictures of both routed levels for the documents, rebuilt from the final databases.
+.PHONY: images
+images:
+	LAYOUT_ODB=$(PARTITION_FINAL).odb LAYOUT_IMAGE=doc/images/precoder_partition_routed.png LAYOUT_WIDTH=400 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl
+	LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb LAYOUT_IMAGE=doc/images/precoder_top_routed.png LAYOUT_WIDTH=700 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl
