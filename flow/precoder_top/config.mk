@@ -26,7 +26,8 @@ export ADDITIONAL_LIBS = $(PARTITION_SLOW_LIB)
 export ADDITIONAL_GDS = $(PARTITION_VIEWS)/precoder_partition.gds
 
 # LIBRARIES AND CORNERS
-export ASAP7_USE_VT = RVT LVT
+# SLVT for the clock trunk and the trees' buffers; RVT first, so that the flops are RVT.
+export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_SLOW_LIB)

@@ -30,6 +30,9 @@ set spine_y [expr {($south_top + $north_bottom) / 2}]
 proc clock_buffer {name master_name x y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 970 "No cell $master_name for the clock trunk."
+  }
   set inst [odb::dbInst_create $block $master $name]
   set x [expr {round(double($x) / 54) * 54}]
   $inst setLocation $x [expr {round(double($y) / 270) * 270}]
