@@ -19,7 +19,11 @@ if {[info exists ::env(VIEW_SPEF)]} {
   read_spef $::env(VIEW_SPEF)
   set_propagated_clock [all_clocks]
 } else {
+  # A database with its clock tree (VIEW_PROPAGATED) gives the tree's latency to the model.
   estimate_parasitics -placement
+  if {[info exists ::env(VIEW_PROPAGATED)]} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # VIEWS

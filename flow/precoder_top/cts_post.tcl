@@ -11,7 +11,12 @@ proc mean_arrival {pin_names} {
     if {[llength $pin] != 1} {
       continue
     }
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    # A pin that no clock reaches reads as an arrival of about 1e30.
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      continue
+    }
+    set sum [expr {$sum + $arrival}]
     incr count
   }
   if {$count == 0} {
@@ -25,6 +30,9 @@ proc arrival_range {pin_names} {
   set high ""
   foreach name $pin_names {
     set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      continue
+    }
     if {$low eq "" || $arrival < $low} {
       set low $arrival
     }
@@ -49,6 +57,8 @@ foreach column {0 1 2 3} {
   set wanted [expr {[mean_arrival $clock_plan(partitions,$column)] + $partition_latency}]
   set error [expr {$wanted - [mean_arrival $clock_plan(registers,$column)]}]
   set change [expr {round($error / $stage_delay)}]
+  # Never more than twice the chain or less than none of it
+  set change [expr {max(-$stages, min(2 * $stages, $change))}]
   puts [format "Clock column %d: registers %.0f ps from the partition flops, %.1f ps a stage, %+d stages" \
     $column [expr {-$error}] $stage_delay $change]
   for {set extra 0} {$extra < $change} {incr extra} {
