@@ -146,3 +146,23 @@ changed the design are beside this file.
      - 
      - 
      - 
+   * - t3
+     - top trial on the frozen partition's views from placement (p3), then
+       from s3's tree (:doc:`r11_top_trial_t3`)
+     - detailed routing
+     - +0.006 (placement), -0.590 (tree)
+     - -1.074 (tree)
+     - +0.015 (tree)
+     - 
+     - 
+     - 263,577 (88% of the core with the partitions)
+   * - s3
+     - ``make signoff`` from a clean clone of ``76b6c24``, partition inputs
+       unchanged to ``32508e5`` (:doc:`r12_make_signoff_s3`)
+     - partition detailed routing
+     - +0.030 (tree), +0.001 (GRT)
+     - 0 (GRT)
+     - +0.005 (tree), +0.006 (GRT)
+     - 0
+     - 
+     - 

@@ -1,0 +1,40 @@
+make signoff s3: the partition from a clean clone
+=================================================
+
+Run s3 is ``make signoff CORES=8`` in a clean clone of commit ``76b6c24``.
+Later commits were pulled into the clone while it ran. None of them changed an
+input of the partition's stages, whose content stamps therefore stand for
+``76b6c24``. The top's stages read the clone at the time they start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+     - tool's line
+   * - placement repair
+     - from -193.5 ps
+     - ``0* ... -193.503 -1587.1 ... u_engine.u_lanczos.diagonal_max[27]``
+   * - tree, SLVT buffers
+     - mean register arrival 286 ps at SS, 177 ps at FF
+     - ``Mean clock arrival at the registers: 286.19 ps (slow), 176.65 ps (fast)``
+   * - repair after the tree
+     - setup +30.3 ps, hold +4.6 ps, 8,205 hold buffers for 5,768 endpoints
+     - ``worst slack max 30.34``, ``worst slack min 4.56``
+   * - global routing
+     - no overflow, 642,730 um, 25% of the resources, 22 minutes
+     - ``Total 3503789 883327 25.21% 0 / 0 / 0``
+   * - repair at global routing
+     - setup from -101.9 to +1.15 ps, hold +6.0 ps
+     - ``final ... 1.151 0.0 0.0 0``
+   * - antennas after global routing
+     - none
+     - ``[INFO ANT-0002] Found 0 net violations.``
+
+The constraints' fixes of runs s1 and s2 held: the scan enables are buffered
+and timed against the test clock, and the 30 ps kept before global routing
+absorbed the 100 ps that p3 lost there. Hold repair after the tree fell from
+11,587 buffers (p3, margin 15 ps) to 8,205 (margin 6 ps).
+
+Detailed routing started at 09:00 and its first iteration took about an hour
+with 8 threads beside the top trial.
