@@ -45,3 +45,18 @@ and a balanced split to four columns. It is about 0.75 ps per micrometre, twice
 what a repeated M5 wire should give, so the trunk's structure is the first item
 of clock closure. After the tree, setup read -590 ps at
 ``u_apb_slave.data[22]`` and hold repair added 6,071 buffers.
+
+The hook's figure is in doubt. A separate session on the same database
+(``4_1_cts.odb``, slow libraries only, the same wire setting, placement
+parasitics) reads the partition clock pins at 301 ps, 16 trunk stages of about
+19 ps each, with only 2.3 fF on each trunk segment of some 57 um:
+
+.. code-block:: text
+
+   u_partition_0/clk arrival 301.179199
+   2.3    8.9   19.3  123.1 ^ clock_trunk_4/Y (BUFx16f_ASAP7_75t_L)
+
+The two sessions differ in the corners loaded (the flow's has both, with both
+partition views named alike) and the segment capacitance looks too small for
+the wire it stands for, so neither figure is taken as the trunk's. The routed
+top's extracted parasitics will decide it.
