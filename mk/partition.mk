@@ -27,6 +27,8 @@ SYNTH_STAMP := $(PARTITION_WORK)/stamps/synth-$(SYNTH_HASH)
 GP_STAMP := $(PARTITION_WORK)/stamps/gp-$(PLACE_HASH)
 DP_STAMP := $(PARTITION_WORK)/stamps/dp-$(PLACE_HASH)
 PLACE_STAMP := $(PARTITION_WORK)/stamps/place-$(PLACE_HASH)
+CTS_STAMP := $(PARTITION_WORK)/stamps/cts-$(ROUTE_HASH)
+GRT_STAMP := $(PARTITION_WORK)/stamps/grt-$(ROUTE_HASH)
 ROUTE_STAMP := $(PARTITION_WORK)/stamps/route-$(ROUTE_HASH)
 
 .PHONY: synth gp place partition check-floorplan
@@ -64,10 +66,19 @@ $(PLACE_STAMP): | $(DP_STAMP)
 
 partition: $(ROUTE_STAMP)
 
-$(ROUTE_STAMP): | $(PLACE_STAMP)
-	rm -f $(PARTITION_WORK)/stamps/route-*
+# Tree, global routing and detailed routing with the finish stand behind stamps of their own, so that a
+# stopped run goes on from the last stage it finished.
+$(CTS_STAMP): | $(PLACE_STAMP)
+	rm -f $(PARTITION_WORK)/stamps/cts-* $(PARTITION_WORK)/stamps/grt-* $(PARTITION_WORK)/stamps/route-*
 	$(ORFS) do-cts
-	$(ORFS) do-route
+	touch $@
+
+$(GRT_STAMP): | $(CTS_STAMP)
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(ROUTE_STAMP): | $(GRT_STAMP)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) do-finish
 	touch $@
 

@@ -14,6 +14,8 @@ TOP_SYNTH_HASH := $(call hash,$(TOP_SYNTH_INPUTS),$(DONT_USE) $(notdir $(wildcar
 TOP_PLACE_HASH := $(call hash,$(TOP_PLACE_INPUTS),$(TOP_SYNTH_HASH))
 TOP_SYNTH_STAMP := $(TOP_WORK)/stamps/synth-$(TOP_SYNTH_HASH)
 TOP_PLACE_STAMP := $(TOP_WORK)/stamps/place-$(TOP_PLACE_HASH)
+TOP_CTS_STAMP := $(TOP_WORK)/stamps/cts-$(TOP_PLACE_HASH)
+TOP_GRT_STAMP := $(TOP_WORK)/stamps/grt-$(TOP_PLACE_HASH)
 TOP_ROUTE_STAMP := $(TOP_WORK)/stamps/route-$(TOP_PLACE_HASH)
 
 .PHONY: top-synth top-place top
@@ -38,8 +40,15 @@ $(TOP_PLACE_STAMP): | $(TOP_SYNTH_STAMP)
 
 top: $(TOP_ROUTE_STAMP)
 
-$(TOP_ROUTE_STAMP): | $(TOP_PLACE_STAMP)
+$(TOP_CTS_STAMP): | $(TOP_PLACE_STAMP)
 	$(TOP_FLOW) do-cts
-	$(TOP_FLOW) do-route
+	touch $@
+
+$(TOP_GRT_STAMP): | $(TOP_CTS_STAMP)
+	$(TOP_FLOW) do-5_1_grt
+	touch $@
+
+$(TOP_ROUTE_STAMP): | $(TOP_GRT_STAMP)
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_FLOW) do-finish
 	touch $@
