@@ -38,3 +38,10 @@ absorbed the 100 ps that p3 lost there. Hold repair after the tree fell from
 
 Detailed routing started at 09:00 and its first iteration took about an hour
 with 8 threads beside the top trial.
+
+While the run was in detailed routing, the partition's and the top's last
+stages were split into a stamp each for the tree, global routing and detailed
+routing with the finish. The clone was updated to that commit, and the stamps
+of the tree and of global routing were written for the stages that this run
+had finished with the same inputs, so that a stopped run goes on from detailed
+routing. The first iteration of detailed routing ended with 29,677 violations.
