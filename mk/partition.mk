@@ -18,16 +18,17 @@ SYNTH_INPUTS := $(sort $(wildcard rtl/common/*.v rtl/partition/*.v)) \
 PLACE_INPUTS := $(PARTITION_CONFIG) flow/precoder_partition/floorplan.tcl flow/precoder_partition/macros.tcl \
   flow/precoder_partition/pin_positions.tcl flow/precoder_partition/pdn.tcl flow/precoder_partition/pdn_check.tcl \
   flow/precoder_partition/place_report.tcl scripts/scan_replace.tcl scripts/scan_stitch.tcl
-ROUTE_INPUTS := flow/precoder_partition/cts_pre.tcl flow/precoder_partition/cts_post.tcl \
-  $(wildcard flow/precoder_partition/route_*.tcl)
+CTS_INPUTS := flow/precoder_partition/cts_pre.tcl flow/precoder_partition/cts_post.tcl
+ROUTE_INPUTS := $(wildcard flow/precoder_partition/route_*.tcl)
 SYNTH_HASH := $(call hash,$(SYNTH_INPUTS),$(DONT_USE) $(LANES))
 PLACE_HASH := $(call hash,$(PLACE_INPUTS),$(SYNTH_HASH))
-ROUTE_HASH := $(call hash,$(ROUTE_INPUTS),$(PLACE_HASH))
+CTS_HASH := $(call hash,$(CTS_INPUTS),$(PLACE_HASH))
+ROUTE_HASH := $(call hash,$(ROUTE_INPUTS),$(CTS_HASH))
 SYNTH_STAMP := $(PARTITION_WORK)/stamps/synth-$(SYNTH_HASH)
 GP_STAMP := $(PARTITION_WORK)/stamps/gp-$(PLACE_HASH)
 DP_STAMP := $(PARTITION_WORK)/stamps/dp-$(PLACE_HASH)
 PLACE_STAMP := $(PARTITION_WORK)/stamps/place-$(PLACE_HASH)
-CTS_STAMP := $(PARTITION_WORK)/stamps/cts-$(ROUTE_HASH)
+CTS_STAMP := $(PARTITION_WORK)/stamps/cts-$(CTS_HASH)
 GRT_STAMP := $(PARTITION_WORK)/stamps/grt-$(ROUTE_HASH)
 ROUTE_STAMP := $(PARTITION_WORK)/stamps/route-$(ROUTE_HASH)
 
@@ -74,6 +75,7 @@ $(CTS_STAMP): | $(PLACE_STAMP)
 	touch $@
 
 $(GRT_STAMP): | $(CTS_STAMP)
+	rm -f $(PARTITION_WORK)/stamps/grt-* $(PARTITION_WORK)/stamps/route-*
 	$(ORFS) do-5_1_grt
 	touch $@
 
