@@ -166,3 +166,13 @@ changed the design are beside this file.
      - 0
      - 
      - 
+   * - s4
+     - s3 resumed from global routing with M2 and M3 derated for pin access
+       (:doc:`r12_make_signoff_s3`)
+     - partition global routing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

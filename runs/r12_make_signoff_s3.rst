@@ -45,3 +45,21 @@ routing with the finish. The clone was updated to that commit, and the stamps
 of the tree and of global routing were written for the stages that this run
 had finished with the same inputs, so that a stopped run goes on from detailed
 routing. The first iteration of detailed routing ended with 29,677 violations.
+
+Detailed routing was stopped 20 minutes into its second pass, which ran at
+about 75 minutes a pass. The first pass's violations lay on the lower layers
+while M5 and M6 carried a tenth of their resources:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   EOL                  0      0   1440      0    322      0    192      0     14      0      0
+   Metal Spacing       55      0    701      0   1844      0    550      0    190      0     17
+   Recheck             34      0   5107      0   3342      0    846      0    105      0      7
+   Short                0      1   2753    113    862     35    370     26     99      2     25
+   eolKeepOut           0      0   7896      0   1219      0    899      0     75      0      3
+
+Global routing now derates M2 by 0.55, M3 by 0.40, M4 by 0.25 and M5 and M6 by
+0.15 in place of the stock 0.25 on every layer. The run went on from global
+routing (run s4 in the table) with the tree's stamp rewritten for the new
+stamp hash of the tree, whose inputs had not changed.
