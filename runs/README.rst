@@ -176,3 +176,13 @@ changed the design are beside this file.
      - 
      - 
      - 
+   * - ci3
+     - ``.ci/run`` from a clean clone of ``18081cf``, at the lowest priority
+       beside two detailed routings
+     - all 14 parts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed, 50 min on the loaded machine (mutants 50 min)
