@@ -40,23 +40,56 @@ proc output_net {block inst} {
   return $net
 }
 
-# The RTL ties scan_out low. The tie cell goes, and the port joins the last flop's output net.
-proc drive_port {block name net} {
-  set bterm [$block findBTerm $name]
-  set old_net [$bterm getNet]
-  if {$old_net ne "NULL"} {
-    $bterm disconnect
-    foreach iterm [$old_net getITerms] {
-      set inst [$iterm getInst]
-      if {[string match TIE* [[$inst getMaster] getName]] && [llength [$old_net getITerms]] == 1} {
-        odb::dbInst_destroy $inst
-      }
-    }
-    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-      odb::dbNet_destroy $old_net
+# The RTL ties scan_out low. Port buffering (global placement, ahead of this script) has put a buffer
+# between the tie and the port; the buffer stays, its input moves to the chain, and the tie cell goes once
+# nothing else reads it. Without the buffer the last flop would drive the port directly (signoff
+# port_buffers, run s5).
+proc drop_tie {net} {
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
     }
   }
-  $bterm connect $net
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+proc drive_port {block name net} {
+  set bterm [$block findBTerm $name]
+  set port_net [$bterm getNet]
+  if {$port_net ne "NULL"} {
+    set driver [$port_net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set input [[$driver getInst] findITerm A]
+      set old_net [$input getNet]
+      $input disconnect
+      $input connect $net
+      if {$old_net ne "NULL"} {
+        drop_tie $old_net
+      }
+      return
+    }
+    $bterm disconnect
+    drop_tie $port_net
+  }
+  # No buffer on the port (a constant is not buffered): one is added beside the port, and detailed
+  # placement legalizes it.
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set safe [string map {[ _ ] ""} $name]
+  set buffer [odb::dbInst_create $block $master "${safe}_buffer"]
+  set port_side [odb::dbNet_create $block "${safe}_port"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_side
+  $bterm connect $port_side
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  global_connect
 }
 
 set by_x [lsort -integer -index 1 $flops]

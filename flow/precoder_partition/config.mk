@@ -56,14 +56,24 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # SLVT clock buffers: with LVT the registers sat 342 ps behind the clock pin at SS, which leaves the top's trunk
 # too little of the 595 ps allowed to any flop.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
-# Flat timing reads hold inside a block some 5 ps worse than the block alone, so the block keeps 6 ps.
-export HOLD_SLACK_MARGIN = 6
+# Flat timing reads hold inside a block some 5 ps worse than the block alone, and sign-off on the routed
+# block read 13 scan inputs 3.5 ps short at FF where the flow had kept 6 ps (run s5), so the block keeps 15 ps.
+export HOLD_SLACK_MARGIN = 15
 # Global routing read 100 ps worse than the tree's estimate (run p3), so placement and the tree keep 30 ps.
 export SETUP_SLACK_MARGIN = 30
 export TNS_END_PERCENT = 100
+# Sign-off on the routed block read 174 pins over the 0.32 ns slew limit at SS, worst 0.41 ns in the output
+# stage (run s5), where repair had aimed at the limit itself on estimated wires. Repair keeps a fifth in hand.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PARTITION_HOOKS)/route_pre.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4
+# The router's first five passes took 22,898 violations to 13 in 4 h 50 min at 8 threads, and three more passes
+# took 1 h 25 min on one region to clear those 13 (run s5). It stops after the fifth pass; the stage after it
+# reroutes the nets at the remaining markers (flow/precoder_partition/route_fix.tcl).
+export DETAILED_ROUTE_END_ITERATION = 5
+export POST_DETAIL_ROUTE_TCL = $(PARTITION_HOOKS)/route_fix.tcl
