@@ -52,8 +52,25 @@ reason = "asynchronous resets, captured and released through the reset synchroni
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["apb_*"]
-reason = "APB request and acknowledge toggles cross between pclk and clk through two-flop synchronizers"
+from = ["u_apb_slave.toggle", "u_registers.toggle"]
+reason = "APB request and acknowledge toggles, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.live", "u_registers.live"]
+reason = "each end of the APB handshake flags that it is out of reset, into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.address", "u_apb_slave.write", "u_apb_slave.write_data"]
+to = ["u_registers.address", "u_registers.write", "u_registers.write_data"]
+reason = "APB request held steady from before the request toggle until the access ends, taken in clk once the synchronized toggle differs from the last one seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.data"]
+to = ["u_apb_slave.data"]
+reason = "read data written with the acknowledge toggle and held until the next request, taken in pclk once the synchronized acknowledge matches the request toggle"
 
 # A window of 256 snapshots reaches bit 8 of the snapshot counts. It simulates as long as the twelve
 # runs of the design file together, so it runs beside them.
