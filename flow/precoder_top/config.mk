@@ -83,15 +83,22 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export PRE_CTS_TCL = $(TOP_HOOKS)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_HOOKS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Repair cloned four egress clock gates after the tree and left their clock pins open (t4, equivalence and
-# structure at sign-off), so gates are never cloned here.
 export SKIP_GATE_CLONING = 1
 export HOLD_SLACK_MARGIN = 15
+# Sign-off read 91 pins over the 0.32 ns slew limit at SS on t4's routed top, worst 0.57 ns at the weight
+# ingress, where repair had aimed at the limit itself on estimated wires. Repair keeps a fifth in hand.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/route_pre.tcl
+# Detailed routing stops after five passes, and the partition's reroute stage takes the nets at the
+# remaining markers (flow/precoder_partition/route_fix.tcl).
+export DETAILED_ROUTE_END_ITERATION = 5
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/precoder_partition/route_fix.tcl
 
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(TOP_HOOKS)/layer_rc.tcl

@@ -1,3 +1,9 @@
+# HELD DRIVERS RELEASED
+global held_clock_cells
+foreach inst $held_clock_cells {
+  $inst setPlacementStatus PLACED
+}
+
 # ARRIVALS AFTER THE TREE
 global clock_plan
 estimate_parasitics -placement

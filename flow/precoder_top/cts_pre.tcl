@@ -177,6 +177,21 @@ foreach inst [$block getInsts] {
 }
 set bus_clock [[$block findBTerm pclk] getNet]
 lappend tree_nets [$bus_clock getName]
+# DRIVERS HELD THROUGH THE TREE
+# The tree builder clones the driver of a listed net into clusters of far-apart sinks, and the clones' nets
+# are not on the list, so they get no tree. On t4 and t5 it cloned a delay chain's last buffer and egress
+# clock gates, leaving 137 flops on one gate at 1.4 ns of slew. It leaves fixed drivers alone, so the trunk,
+# the chains and the clock gates are legalized here and held until cts_post releases them.
+detailed_placement
+global held_clock_cells
+set held_clock_cells {}
+foreach inst [$block getInsts] {
+  if {[string match clock_* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus FIRM
+    lappend held_clock_cells $inst
+  }
+}
+
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $tree_nets " "]]
 puts "Tree builder nets: [llength $tree_nets]"
