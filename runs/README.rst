@@ -216,3 +216,30 @@ changed the design are beside this file.
      - 0
      - 0 (router)
      - 
+   * - s6
+     - partition rebuilt on a new machine with s5's fixes (:doc:`r15_make_signoff_s6`)
+     - partition detailed routing, 6 violations after five passes
+     - +0.016 (GRT)
+     - 
+     - +0.006 (GRT)
+     - 0
+     - 6 (router)
+     - 
+   * - h1
+     - partition clock tree at CTS, five trees (:doc:`r16_partition_tree_study`)
+     - CTS
+     - +0.030 to +0.027
+     - 
+     - -0.019 to -0.054
+     - 
+     - 
+     - 
+   * - t5
+     - top on views from s6's clock-tree database (:doc:`r15_make_signoff_s6`)
+     - top detailed routing
+     - -0.067 (GRT)
+     - 
+     - 
+     - 0
+     - 
+     - 
