@@ -2,9 +2,37 @@
 # The trunk and the branches run on M5 and above, so M5 is a closer estimate than the platform's.
 set_wire_rc -clock -layer M5
 
-# PARTITION COLUMNS
+# CLOCK GATES AMONG THEIR REGISTERS
+# Placement left some gates far from the registers they clock (an egress gate 280 um from its 137 flops,
+# run t5), and the gates stay where they are through the tree. Each gate moves to the middle of its
+# registers, so that its enable travels instead of its clock.
 global clock_plan
 set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count > 0} {
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  }
+}
+
+# PARTITION COLUMNS
 set core [$block getCoreArea]
 set clock_net [[$block findBTerm clk] getNet]
 set south_top [$core yMin]
