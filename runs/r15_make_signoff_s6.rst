@@ -125,7 +125,7 @@ margin at global routing. Hold misses by 3.1 ps at an SRAM input.
 Top trial t5
 ------------
 
-The top was built at commit ``4093106`` on views written from s6's
+The top was built at commit ``e6915e8`` on views written from s6's
 clock-tree database (``4_1_cts.odb``, one corner a session, propagated
 clocks), with 4 threads beside the partition. A first attempt on views from
 the partition's global placement (t5e) was only a check of the scripts: with
