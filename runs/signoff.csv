@@ -1,14 +1,13 @@
 name,figure,value
 precoder_partition,bench_slot_cycles,49442
-precoder_partition,cell_area_um2,12021.6
+precoder_partition,cell_area_um2,12051.3
 precoder_partition,core_area_um2,30801.8
 precoder_partition,die_area_um2,32338.9
 precoder_partition,excepted_endpoints,0
 precoder_partition,exceptions,4
-precoder_partition,hold_slack_ns,-0.003466
+precoder_partition,hold_slack_ns,-0.002703
 precoder_partition,period_ns,1.25
-precoder_partition,power_mw,48.7567
-precoder_partition,setup_slack_ns,-0.013055
+precoder_partition,setup_slack_ns,0.027468
 precoder_partition,synth_cells,69507
 precoder_partition,timed_endpoints,60587
-precoder_partition,wire_length_um,504502
+precoder_partition,wire_length_um,504162
