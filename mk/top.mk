@@ -8,8 +8,7 @@ TOP_FLOW := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CON
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(CORES) PARTITION_VIEWS=$(TOP_VIEWS) DONT_USE_CELLS='$(DONT_USE)'
 
 TOP_SYNTH_INPUTS := $(sort $(wildcard rtl/common/*.v rtl/top/*.v)) constraints/precoder_top_func.sdc $(TOP_CONFIG)
-TOP_PLACE_INPUTS := $(sort $(wildcard flow/precoder_top/*.tcl)) scripts/scan_replace.tcl scripts/scan_stitch.tcl \
-  flow/precoder_partition/route_fix.tcl
+TOP_PLACE_INPUTS := $(sort $(wildcard flow/precoder_top/*.tcl)) scripts/scan_replace.tcl scripts/scan_stitch.tcl
 # The top is redone when the partition views change; the views' stamp carries the partition's hash.
 TOP_SYNTH_HASH := $(call hash,$(TOP_SYNTH_INPUTS),$(DONT_USE) $(notdir $(wildcard $(TOP_VIEWS)/stamp-*)))
 TOP_PLACE_HASH := $(call hash,$(TOP_PLACE_INPUTS),$(TOP_SYNTH_HASH))

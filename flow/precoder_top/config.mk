@@ -95,10 +95,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/route_pre.tcl
-# Detailed routing stops after five passes, and the partition's reroute stage takes the nets at the
-# remaining markers (flow/precoder_partition/route_fix.tcl).
-export DETAILED_ROUTE_END_ITERATION = 5
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/precoder_partition/route_fix.tcl
+export DETAILED_ROUTE_END_ITERATION = 8
 
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(TOP_HOOKS)/layer_rc.tcl
