@@ -4,8 +4,8 @@ SIMS_THREADS := 4
 SIMS_MODELS := --model rtl/models/fakeram_256x128.v --model rtl/models/fakeram7_128x64.v
 SCAN_PARTITION_NETLIST ?= $(PARTITION_RESULTS)/6_final.v
 SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
-# Reset synchronizers stay out of the chains (plan, Scan).
-SCAN_TOP_NON_SCAN ?= *u_reset_control*
+# Reset and handshake synchronizers stay out of the chains, as the top flow's SCAN_EXCLUDE keeps them (plan, Scan)
+SCAN_TOP_NON_SCAN ?= *u_reset_control* *u_apb_slave.u_*_sync.* *u_registers.u_*_sync.*
 PLACED_NETLIST := $(SIMS_WORK)/placed/precoder_partition.v
 
 SCAN_SHIFT := python3 scripts/sims/scan_shift.py --threads $(SIMS_THREADS) $(SIMS_MODELS)
