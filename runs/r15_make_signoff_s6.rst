@@ -197,3 +197,88 @@ t4's first pass left 12,003. The reroute round's own passes went 7, 6, 6,
 and end-of-line keep-outs between ``net10305`` and VSS, the same kind as the
 partition's. Its second round read ``/dev/null`` as at the partition and
 ended.
+
+Sign-off and the project's scripts
+----------------------------------
+
+``make views`` wrote the routed partition's views, one corner a session.
+``make signoff-partition`` then ran on s6 (``build/signoff/precoder_partition``,
+6 jobs, 34 minutes) and recorded ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 4 pins over; worst u_engine.u_lanczos.root_y[1]$_DFF_P_/D 0.3249 ns (at most 0.32)
+   OPEN  slack        34 of 36 items passed
+           fail hold/func/FF: -0.002703 ns (at least 0), u_engine.u_ritz.g_ring[6].values[111]$_DFF_P_/QN to
+           u_engine.u_ritz.g_a_high[3].g_a_low[1].value[11]$_DFF_P_/SI; 6 of 30130 endpoints miss
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL precoder_partition (not signed off): 23 passed; failed: gatesim, power, ir; open: slack, electrical
+
+The three failures were ours: to free memory after an out-of-memory kill of
+the top's sign-off, processes whose command lines named Verilator were
+stopped, and those included sign-off's own compile and one gate-level bench
+run (``the bench exited with -15``). Run again alone (``--only
+gatesim,power,ir``, ``build/signoff/partition_sims``), all three pass, with
+48.8 mW. ``runs/signoff.csv`` lacks the power figure for that reason.
+
+The top's sign-off (``make signoff-top TOP_WORK=build/flow/top_t5``, 4 jobs)
+was killed once by the kernel for memory, beside flat timing and a
+scan-shift build, and ran again alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - t4 (trial views)
+     - t5
+   * - equiv, rtl, gatesim, constrained, power, crossings
+     - fail (544 registers behind cloned gates, 71 unlisted crossings)
+     - pass
+   * - slack
+     - setup +53.4 ps, hold -3.5 ps
+     - setup -36.1 ps on 28 egress endpoints, hold -5.5 ps at 5 weight inputs
+   * - clocks
+     - port skew 70 ps
+     - port skew 97 ps (190 of 428 port registers), clock slew 116 ps at TT
+   * - electrical
+     - 91 slew pins, worst 0.57 ns
+     - 20 slew pins, worst 0.396 ns
+   * - ir
+     - not run
+     - 5.0% on VDD and 9.4% on VSS against a 2% share
+   * - lvs
+     - not run
+     - 5,112 n-wells reach no tap inside ``u_partition_3``
+   * - macros
+     - 12 LEF differences
+     - 12 LEF differences (the clock-tree views' obstructions start at
+       y = 2.137 um, the routed views' at 1.621 um)
+   * - structure
+     - unread APB inputs
+     - unread APB inputs
+
+The project's scripts on the routed netlists and extracted SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - ``make flat-timing``
+     - func SS setup -36.4 ps (28), hold -3.4 ps; func FF hold -9.4 ps (46);
+       shift FF hold -6.3 ps (13); shift SS hold -1.4 ps; across the
+       partition boundary +103 ps setup and +31 ps hold at FF
+   * - ``make clock-check``
+     - SS: partition pins 570 to 580 ps, flops and SRAMs 736 to 1,005 ps,
+       skew 269 ps; FF: 505 to 685 ps, skew 180 ps
+   * - ``make scan-shift``
+     - every chain of both netlists flushes, once the top's allow list names
+       the handshake synchronizers that the flow keeps out of scan
+   * - ``make four-state four-state-partition``
+     - 0 unknown control outputs in 800 cycles
+
+The latest flop is an egress skid register clocked 1,005 ps after clk at SS,
+and the skew runs from a lockup latch at a chain exit to it. Flat timing and
+the clock check agree with sign-off that the egress is the top's problem.
