@@ -218,12 +218,12 @@ changed the design are beside this file.
      - 
    * - s6
      - partition rebuilt on a new machine with s5's fixes (:doc:`r15_make_signoff_s6`)
-     - partition detailed routing, 6 violations after five passes
-     - +0.016 (GRT)
-     - 
-     - +0.006 (GRT)
+     - partition sign-off (``make signoff-partition``)
+     - +0.027 (sign-off)
      - 0
-     - 6 (router)
+     - -0.003 (sign-off, FF)
+     - 0
+     - 6 (router), DRC pass
      - 
    * - h1
      - partition clock tree at CTS, five trees (:doc:`r16_partition_tree_study`)
@@ -236,10 +236,10 @@ changed the design are beside this file.
      - 
    * - t5
      - top on views from s6's clock-tree database (:doc:`r15_make_signoff_s6`)
-     - top detailed routing
-     - -0.067 (GRT)
-     - 
-     - 
+     - top sign-off against the routed partition's views
+     - -0.036 (sign-off)
+     - -0.243
+     - -0.005 (sign-off, FF)
      - 0
-     - 
+     - 4 (router)
      - 
