@@ -69,8 +69,8 @@ eco-bench-frozen: export ECO_FAILED_RUNS := $(ECO_FAILED_RUNS)
 
 # LAYOUT ECO
 # The patched output stage is synthesised alone, eco/layout/eco.tcl rewrites it in the frozen routed
-# database and routes it globally, eco/layout/route.tcl routes the changed nets in detail with every
-# other wire held, eco/layout/finish.tcl splices their wires in and fills, and the flow's finish stage
+# database and routes it globally, scripts/route_changed.tcl routes the changed nets in detail with every
+# other wire held, scripts/splice_fill.tcl splices their wires in and fills, and the flow's finish stage
 # writes the ECO's views in a work folder of its own.
 ECO_FROZEN_WORK ?= $(PARTITION_WORK)
 ECO_FROZEN_STAGE ?= 6_final
@@ -94,10 +94,10 @@ ECO_CHECK = ECO_CHECK_ODB=$(ECO_RESULTS)/$(1).odb ECO_FROZEN_ODB=$(ECO_RESULTS)/
 .PHONY: eco-layout eco-signoff
 
 # Detailed routing of the changed nets alone, in a session that holds every other wire
-ECO_ROUTE = ECO_ROUTE_ARGS='$(ECO_ROUTE_ARGS)' \
-  $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/eco/layout/route.tcl RUN_LOG_NAME_STEM=5_eco_route > /dev/null \
+ECO_ROUTE = ROUTE_STEM=5_eco ROUTE_ARGS='$(ECO_ROUTE_ARGS)' \
+  $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/scripts/route_changed.tcl RUN_LOG_NAME_STEM=5_eco_route > /dev/null \
   || { grep -h 'ERROR\|^Error' $(ECO_LOGS)/5_eco_route.log; exit 1; }; \
-  grep -h '^Held nets\|^Guides\|^ECO routing' $(ECO_LOGS)/5_eco_route.log
+  grep -h '^Held nets\|^Guides\|^Changed-net routing' $(ECO_LOGS)/5_eco_route.log
 
 # The ECO's netlist for sign-off: the frozen netlist with the output stage's module taken from the
 # stage's own synthesis
@@ -139,8 +139,8 @@ eco-layout: eco-patched
 	  || { grep -h 'ERROR\|^Error' $(ECO_LOGS)/5_eco.log; exit 1; }
 	grep -h '^Frozen\|^Old stage\|^Edit:\|^Boundary buffers\|^Placement\|^After\|^Paths\|^Removed\|^Unused\|^ECO layout' $(ECO_LOGS)/5_eco.log
 	$(if $(filter 0,$(ECO_DETAILED_ROUTE)),,$(ECO_ROUTE))
-	ECO_DETAILED_ROUTE=$(ECO_DETAILED_ROUTE) \
-	  $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/eco/layout/finish.tcl RUN_LOG_NAME_STEM=5_eco_finish > /dev/null \
+	ROUTE_STEM=5_eco ROUTE_DETAILED=$(ECO_DETAILED_ROUTE) \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/scripts/splice_fill.tcl RUN_LOG_NAME_STEM=5_eco_finish > /dev/null \
 	  || { grep -h 'ERROR\|^Error' $(ECO_LOGS)/5_eco_finish.log; exit 1; }
 	grep -h '^Splice' $(ECO_LOGS)/5_eco_finish.log || true
 	$(ORFS_ECO) do-6_report do-gds $(if $(filter 0,$(ECO_DETAILED_ROUTE)),SKIP_DETAILED_ROUTE=1)

@@ -31,6 +31,11 @@ PLACE_STAMP := $(PARTITION_WORK)/stamps/place-$(PLACE_HASH)
 CTS_STAMP := $(PARTITION_WORK)/stamps/cts-$(CTS_HASH)
 GRT_STAMP := $(PARTITION_WORK)/stamps/grt-$(ROUTE_HASH)
 ROUTE_STAMP := $(PARTITION_WORK)/stamps/route-$(ROUTE_HASH)
+# Slew and capacitance in percent, hold and setup in ps. Sign-off read the partition's slews and hold
+# exactly as the flow's extraction does (run s6: 0.3249 ns and -2.7 ps in both), so the margins are small.
+PARTITION_FIX_MARGINS := slew 5 cap 5 hold 3 setup 10
+FIX_HASH := $(call hash,$(FIX_SCRIPTS),$(ROUTE_HASH) $(PARTITION_FIX_MARGINS))
+FIX_STAMP := $(PARTITION_WORK)/stamps/fix-$(FIX_HASH)
 
 .PHONY: synth gp place partition check-floorplan
 
@@ -65,7 +70,7 @@ $(PLACE_STAMP): | $(DP_STAMP)
 	cp $(PLACED_ODB) $(PARTITION_RESULTS)/3_place.odb
 	touch $@
 
-partition: $(ROUTE_STAMP)
+partition: $(FIX_STAMP)
 
 # Tree, global routing and detailed routing with the finish stand behind stamps of their own, so that a
 # stopped run goes on from the last stage it finished.
@@ -85,6 +90,12 @@ $(ROUTE_STAMP): | $(GRT_STAMP)
 	$(ORFS) do-gds
 	touch $@
 
+# The fix stage starts from the routed database (5_route.odb) and writes the final one again.
+$(FIX_STAMP): | $(ROUTE_STAMP)
+	rm -f $(PARTITION_WORK)/stamps/fix-*
+	$(call fix_stage,$(ORFS),$(PARTITION_LOGS),$(PARTITION_RESULTS),$(PARTITION_FIX_MARGINS))
+	touch $@
+
 check-floorplan: $(GP_STAMP)
 	CHECK_ODB=$(GP_ODB) CHECK_CONFIG=$(PARTITION_CONFIG) \
 	  openroad -no_init -exit -threads $(CORES) scripts/check_floorplan.tcl
@@ -93,12 +104,12 @@ check-floorplan: $(GP_STAMP)
 # One session a corner, because with several corners loaded the fast view gets the slow delays.
 # The views come from the routed database and its extracted parasitics; GDS and netlist are copied beside them.
 PARTITION_VIEWS ?= $(BUILD)/flow/views
-VIEWS_STAMP := $(PARTITION_VIEWS)/stamp-$(call hash,scripts/partition_views.tcl constraints/precoder_partition_func.sdc,$(ROUTE_HASH))
+VIEWS_STAMP := $(PARTITION_VIEWS)/stamp-$(call hash,scripts/partition_views.tcl constraints/precoder_partition_func.sdc,$(FIX_HASH))
 
 .PHONY: views
 views: $(VIEWS_STAMP)
 
-$(VIEWS_STAMP): | $(ROUTE_STAMP)
+$(VIEWS_STAMP): | $(FIX_STAMP)
 	rm -rf $(PARTITION_VIEWS) && mkdir -p $(PARTITION_VIEWS)
 	for corner in slow typical fast; do \
 	  PRC_VIEWS=1 VIEW_CORNER=$$corner VIEW_ODB=$(PARTITION_FINAL).odb VIEW_SPEF=$(PARTITION_FINAL).spef \

@@ -8,8 +8,7 @@ TOP_FLOW := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CON
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(CORES) PARTITION_VIEWS=$(TOP_VIEWS) DONT_USE_CELLS='$(DONT_USE)'
 
 TOP_SYNTH_INPUTS := $(sort $(wildcard rtl/common/*.v rtl/top/*.v)) constraints/precoder_top_func.sdc $(TOP_CONFIG)
-TOP_FIX_SCRIPT := flow/precoder_top/fix.tcl
-TOP_PLACE_INPUTS := $(sort $(filter-out $(TOP_FIX_SCRIPT),$(wildcard flow/precoder_top/*.tcl))) \
+TOP_PLACE_INPUTS := $(sort $(wildcard flow/precoder_top/*.tcl)) \
   scripts/scan_replace.tcl scripts/scan_stitch.tcl
 # The top is redone when the partition views change; the views' stamp carries the partition's hash.
 TOP_SYNTH_HASH := $(call hash,$(TOP_SYNTH_INPUTS),$(DONT_USE) $(notdir $(wildcard $(TOP_VIEWS)/stamp-*)))
@@ -19,8 +18,12 @@ TOP_PLACE_STAMP := $(TOP_WORK)/stamps/place-$(TOP_PLACE_HASH)
 TOP_CTS_STAMP := $(TOP_WORK)/stamps/cts-$(TOP_PLACE_HASH)
 TOP_GRT_STAMP := $(TOP_WORK)/stamps/grt-$(TOP_PLACE_HASH)
 TOP_ROUTE_STAMP := $(TOP_WORK)/stamps/route-$(TOP_PLACE_HASH)
-# The fix stage follows the routed top, so a change to its script alone redoes only that stage.
-TOP_FIX_STAMP := $(TOP_WORK)/stamps/fix-$(call hash,$(TOP_FIX_SCRIPT),$(TOP_PLACE_HASH))
+# The fix stage follows the routed top, so a change to its scripts or margins redoes only that stage.
+# Slew and capacitance in percent, hold and setup in ps. Run f2 repaired the top with these slew and
+# capacitance margins to no miss on its extraction; its hold of +1.2 ps was too thin against sign-off.
+TOP_FIX_MARGINS := slew 20 cap 20 hold 8 setup 10
+TOP_FIX_STAMP := $(TOP_WORK)/stamps/fix-$(call hash,$(FIX_SCRIPTS),$(TOP_PLACE_HASH) $(TOP_FIX_MARGINS))
+TOP_LOGS := $(TOP_WORK)/logs/asap7/precoder_top/base
 
 .PHONY: top-synth top-place top
 
@@ -42,7 +45,7 @@ $(TOP_PLACE_STAMP): | $(TOP_SYNTH_STAMP)
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 	touch $@
 
-top: $(TOP_ROUTE_STAMP)
+top: $(TOP_FIX_STAMP)
 
 $(TOP_CTS_STAMP): | $(TOP_PLACE_STAMP)
 	$(TOP_FLOW) do-cts
@@ -59,19 +62,9 @@ $(TOP_ROUTE_STAMP): | $(TOP_GRT_STAMP)
 	touch $@
 
 # FIX STAGE
-# Slew, capacitance and hold repair on the extracted routed top, rerouted incrementally. Its database
-# takes the place of the fill stage's, so that the finish stage writes the final views from it again.
-# It is on trial (run f2) and not yet part of make top or make signoff.
-.PHONY: top-fix
-top-fix: $(TOP_FIX_STAMP)
-
+# Slew, capacitance and hold repair on the extracted routed top, with only the changed nets routed again
+# (scripts/fix_stage.tcl). make top ends with it.
 $(TOP_FIX_STAMP): | $(TOP_ROUTE_STAMP)
 	rm -f $(TOP_WORK)/stamps/fix-*
-	TOP_FIX_STEP=extract $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/$(TOP_FIX_SCRIPT) RUN_LOG_NAME_STEM=5_4_extract > /dev/null \
-	  || { grep -h 'ERROR\|^Error' $(TOP_WORK)/logs/asap7/precoder_top/base/5_4_extract.log; exit 1; }
-	TOP_FIX_STEP=repair $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/$(TOP_FIX_SCRIPT) RUN_LOG_NAME_STEM=5_4_fix > /dev/null \
-	  || { grep -h 'ERROR\|^Error' $(TOP_WORK)/logs/asap7/precoder_top/base/5_4_fix.log; exit 1; }
-	grep -h '^Routed top\|^After repair\|^Repair:\|^Incremental\|^Fix stage' $(TOP_WORK)/logs/asap7/precoder_top/base/5_4_fix.log
-	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
-	$(TOP_FLOW) do-6_report do-gds
+	$(call fix_stage,$(TOP_FLOW),$(TOP_LOGS),$(TOP_RESULTS),$(TOP_FIX_MARGINS))
 	touch $@

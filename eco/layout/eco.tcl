@@ -1228,35 +1228,13 @@ puts [format "Paths of the new stage, with %s parasitics: worst setup slack %.1f
   [string range $parasitics 1 end] [stage_slack max] [stage_slack min]]
 
 # ROUTING HAND-OFF
-# Detailed routing of the whole routed block needs about 32 GB, because the router visits and rips up
-# every wire in each pass. The changed nets are routed in a session of their own instead
-# (eco/layout/route.tcl), which gets their names, their guides from the global route above and the
-# block as DEF. eco/layout/finish.tcl then splices their wires into this database.
+# The changed nets are routed in a session of their own (scripts/route_changed.tcl), and
+# scripts/splice_fill.tcl splices their wires into this database.
 set rerouted_nets [touched_nets]
-set file [open $::env(RESULTS_DIR)/5_eco_nets.txt w]
-foreach net $rerouted_nets {
-  puts $file [$net getName]
-}
-close $file
-
-set file [open $::env(RESULTS_DIR)/5_eco_guides.txt w]
-set guides 0
-foreach net $rerouted_nets {
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    puts $file [list [$net getName] [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-    incr guides
-  }
-}
-close $file
-
 # The count of rerouted nets goes into the database for the frozen check's report.
 odb::dbIntProperty_create $block eco_rerouted_nets [llength $rerouted_nets]
-write_def $::env(RESULTS_DIR)/5_eco.def
-write_db $::env(RESULTS_DIR)/5_eco.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_eco.sdc
+source $::env(PROJECT_SCRIPTS)/route_handoff.tcl
+set guides [write_route_handoff $rerouted_nets 5_eco]
 
 puts [format "ECO layout: %d cells removed, %d cells added (%d by repair), %d nets rerouted with %d guides, %.0f s" \
   [expr {$old_count + [llength $dead]}] [llength $new_insts] [llength $repair_insts] \

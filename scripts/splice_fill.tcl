@@ -1,5 +1,8 @@
+# SPLICE AND FILL
+# The changed nets of a stage (ROUTE_STEM) take their wires from scripts/route_changed.tcl's session;
+# every other net keeps its own. With ROUTE_DETAILED = 0 the stage stops at global routing.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_eco.odb 5_eco.sdc
+load_design $::env(ROUTE_STEM).odb $::env(ROUTE_STEM).sdc
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
@@ -129,11 +132,11 @@ proc copy_wire {source net} {
 
 # WIRE SPLICE
 # The changed nets take their wires from the routing session. Every other net keeps its own.
-if {$::env(ECO_DETAILED_ROUTE)} {
+if {$::env(ROUTE_DETAILED)} {
   set routed_db [odb::dbDatabase_create]
-  odb::read_db $routed_db $::env(RESULTS_DIR)/5_eco_route.odb
+  odb::read_db $routed_db $::env(RESULTS_DIR)/${::env(ROUTE_STEM)}_route.odb
   set routed [[$routed_db getChip] getBlock]
-  set file [open $::env(RESULTS_DIR)/5_eco_nets.txt]
+  set file [open $::env(RESULTS_DIR)/${::env(ROUTE_STEM)}_nets.txt]
   set names [split [string trim [read $file]] "\n"]
   close $file
   set copied 0
@@ -166,6 +169,8 @@ if {$::env(ECO_DETAILED_ROUTE)} {
 # FILL AND RESULT
 filler_placement $::env(FILL_CELLS)
 check_placement
+# The fill cells and every new cell take their supply pins from the block's connection rules.
+global_connect
 if {$::env(USE_FILL)} {
   density_fill -rules $::env(FILL_CONFIG)
 }

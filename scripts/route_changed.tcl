@@ -1,8 +1,12 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 set start_time [clock seconds]
 
+# ROUTING OF CHANGED NETS
+# A stage that changed a routed database (the partition ECO, a level's fix stage) hands over its block as
+# DEF, the names of the nets it changed and their global-route guides, under the stem ROUTE_STEM.
+#
 # SCRATCH DESIGN
-# The router rips up and reroutes every regular wire that it reads. Here every net that the ECO left
+# The router rips up and reroutes every regular wire that it reads. Here every net that the stage left
 # alone becomes special, with its shapes as special wires, so that the router holds them as fixed
 # shapes and routes the changed nets only. The block is read from DEF, because the router crashes on
 # a database from read_db that is changed this way.
@@ -11,12 +15,12 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/5_eco.def
+read_def $::env(RESULTS_DIR)/${::env(ROUTE_STEM)}.def
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
 set changed [dict create]
-set file [open $::env(RESULTS_DIR)/5_eco_nets.txt]
+set file [open $::env(RESULTS_DIR)/${::env(ROUTE_STEM)}_nets.txt]
 foreach name [split [string trim [read $file]] "\n"] {
   if {[$block findNet $name] eq "NULL"} {
     utl::error FLW 970 "Changed net $name is not in the DEF."
@@ -68,9 +72,9 @@ foreach net [$block getNets] {
 puts "Held nets: $held made special with $held_shapes shapes"
 
 # GUIDES
-# The guides of the ECO's incremental global route, with their via layers and pin flags
+# The guides of the stage's incremental global route, with their via layers and pin flags
 set guides 0
-set file [open $::env(RESULTS_DIR)/5_eco_guides.txt]
+set file [open $::env(RESULTS_DIR)/${::env(ROUTE_STEM)}_guides.txt]
 while {[gets $file line] >= 0} {
   lassign $line name layer via_layer x1 y1 x2 y2 congested to_term jumper
   set guide [odb::dbGuide_create [$block findNet $name] [$tech findLayer $layer] [$tech findLayer $via_layer] \
@@ -89,7 +93,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # The flow's arguments, without the repair of power vias, which would change the scratch copy alone
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/${::env(ROUTE_STEM)}_route_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
@@ -97,7 +101,10 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args {*}$::env(ECO_ROUTE_ARGS)
+# ROUTE_ARGS adds the stage's own arguments, such as -droute_end_iter 1.
+if {[info exists ::env(ROUTE_ARGS)]} {
+  lappend route_args {*}$::env(ROUTE_ARGS)
+}
 detailed_route {*}$route_args
 
 # Markers and antennas count the changed nets alone, since the held nets are special now.
@@ -112,8 +119,8 @@ proc marker_count {report} {
   close $file
   return $markers
 }
-set markers [marker_count $::env(REPORTS_DIR)/5_eco_route_drc.rpt]
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_route_antennas.log]
+set markers [marker_count $::env(REPORTS_DIR)/${::env(ROUTE_STEM)}_route_drc.rpt]
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/${::env(ROUTE_STEM)}_route_antennas.log]
 
 set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 set unrouted 0
@@ -145,10 +152,10 @@ dict for {name -} $changed {
 if {$above_top} {
   utl::error FLW 975 "$above_top shapes of the changed nets lie above $::env(MAX_ROUTING_LAYER)."
 }
-write_db $::env(RESULTS_DIR)/5_eco_route.odb
+write_db $::env(RESULTS_DIR)/${::env(ROUTE_STEM)}_route.odb
 
 set file [open /proc/[pid]/status]
 regexp {VmHWM:\s+(\d+)} [read $file] -> peak_kb
 close $file
-puts [format "ECO routing: %d changed nets, %d unrouted, %d violations, %d antenna violations, %.0f s, peak memory %.1f GB" \
+puts [format "Changed-net routing: %d changed nets, %d unrouted, %d violations, %d antenna violations, %.0f s, peak memory %.1f GB" \
   [dict size $changed] $unrouted $markers $antennas [expr {[clock seconds] - $start_time}] [expr {$peak_kb / 1048576.0}]]
