@@ -10,8 +10,16 @@ TOP_FLOW := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CON
 TOP_SYNTH_INPUTS := $(sort $(wildcard rtl/common/*.v rtl/top/*.v)) constraints/precoder_top_func.sdc $(TOP_CONFIG)
 TOP_PLACE_INPUTS := $(sort $(wildcard flow/precoder_top/*.tcl)) \
   scripts/scan_replace.tcl scripts/scan_stitch.tcl
-# The top is redone when the partition views change; the views' stamp carries the partition's hash.
-TOP_SYNTH_HASH := $(call hash,$(TOP_SYNTH_INPUTS),$(DONT_USE) $(notdir $(wildcard $(TOP_VIEWS)/stamp-*)))
+# The top's placement and routing are redone when the partition's abstract (its LEF) changes. Its fix
+# stage is redone when the partition's timing views or GDS change: it times the routed top with the
+# views as they are, repairs, and merges the partition's GDS again. A timing change inside the partition
+# (its fix stage, run pfix3: 43 cells, arcs within 0.25 ps) so reaches the top without new placement.
+# A top built from nothing reads the new views from its synthesis on, so its result can differ from one
+# that was built before the views changed; runs/ records which one was signed off.
+TOP_LEF := $(TOP_VIEWS)/precoder_partition.lef
+TOP_TIMING_VIEWS := $(foreach corner,slow typical fast,$(TOP_VIEWS)/precoder_partition_$(corner).lib) \
+  $(TOP_VIEWS)/precoder_partition.gds
+TOP_SYNTH_HASH := $(call hash,$(TOP_SYNTH_INPUTS) $(wildcard $(TOP_LEF)),$(DONT_USE) $(words $(wildcard $(TOP_LEF))))
 TOP_PLACE_HASH := $(call hash,$(TOP_PLACE_INPUTS),$(TOP_SYNTH_HASH))
 TOP_SYNTH_STAMP := $(TOP_WORK)/stamps/synth-$(TOP_SYNTH_HASH)
 TOP_PLACE_STAMP := $(TOP_WORK)/stamps/place-$(TOP_PLACE_HASH)
@@ -22,7 +30,8 @@ TOP_ROUTE_STAMP := $(TOP_WORK)/stamps/route-$(TOP_PLACE_HASH)
 # Slew and capacitance in percent, hold and setup in ps. Run f2 repaired the top with these slew and
 # capacitance margins to no miss on its extraction; its hold of +1.2 ps was too thin against sign-off.
 TOP_FIX_MARGINS := slew 20 cap 20 hold 8 setup 10
-TOP_FIX_STAMP := $(TOP_WORK)/stamps/fix-$(call hash,$(FIX_SCRIPTS),$(TOP_PLACE_HASH) $(TOP_FIX_MARGINS))
+TOP_FIX_STAMP := $(TOP_WORK)/stamps/fix-$(call hash,$(FIX_SCRIPTS) $(wildcard $(TOP_TIMING_VIEWS)),\
+  $(TOP_PLACE_HASH) $(TOP_FIX_MARGINS) $(words $(wildcard $(TOP_TIMING_VIEWS))))
 TOP_LOGS := $(TOP_WORK)/logs/asap7/precoder_top/base
 
 .PHONY: top-synth top-place top
