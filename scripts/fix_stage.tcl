@@ -10,6 +10,7 @@
 # violations at the top (run f2).
 #
 # FIX_MARGINS gives the repair's margins as a list: slew and cap in percent, hold and setup in ps.
+set fix_scripts [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -98,7 +99,7 @@ foreach inst $locked {
 # INCREMENTAL GLOBAL ROUTING
 # Every net on a changed cell loses its wires, so that it is routed again, and so does every net whose
 # wires cross a changed cell on M1 or M2.
-source $::env(PROJECT_SCRIPTS)/route_handoff.tcl
+source $fix_scripts/route_handoff.tcl
 set rerouted {}
 array set seen {}
 foreach inst $changed_insts {
