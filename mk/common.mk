@@ -8,11 +8,20 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*
 
 # FIX STAGE
 # Repair on a level's extracted routed database, routing of the changed nets with every other wire held,
-# then the flow's final report and GDS from the repaired database (scripts/fix_stage.tcl).
-FIX_SCRIPTS := scripts/fix_stage.tcl scripts/route_changed.tcl scripts/splice_fill.tcl scripts/route_handoff.tcl
+# up to three rounds of the router's checker around the changed wires with the nets at its markers routed
+# again (scripts/route_recheck.tcl), then the flow's final report and GDS from the repaired database.
+FIX_SCRIPTS := scripts/fix_stage.tcl scripts/route_changed.tcl scripts/splice_fill.tcl scripts/route_handoff.tcl \
+  scripts/route_recheck.tcl
+FIX_RECHECK_ROUNDS := 1 2 3
+RECHECK_TILE := 20
+# What the fix stamps carry of the recheck
+FIX_RECHECK = rounds $(FIX_RECHECK_ROUNDS) tile $(RECHECK_TILE)
+# The lists of nets that the stage and the rounds before round N changed
+recheck_lists = 5_fix_nets.txt $(foreach round,$(wordlist 2,$(1),$(FIX_RECHECK_ROUNDS)),5_fix_r$(shell expr $(round) - 1)_nets.txt)
 
 # $(call fix_stage,ORFS call,logs folder,results folder,margins)
 define fix_stage
+rm -f $(3)/done_recheck
 FIX_STEP=extract FIX_MARGINS='$(4)' $(1) run RUN_SCRIPT=$(ROOT)/scripts/fix_stage.tcl RUN_LOG_NAME_STEM=5_4_extract \
   > /dev/null || { grep -h 'ERROR\|^Error' $(2)/5_4_extract.log; exit 1; }
 FIX_STEP=repair FIX_MARGINS='$(4)' $(1) run RUN_SCRIPT=$(ROOT)/scripts/fix_stage.tcl RUN_LOG_NAME_STEM=5_4_fix \
@@ -24,6 +33,27 @@ grep -h '^Held nets\|^Guides\|^Changed-net routing' $(2)/5_4_fix_route.log
 ROUTE_STEM=5_fix ROUTE_DETAILED=1 $(1) run RUN_SCRIPT=$(ROOT)/scripts/splice_fill.tcl \
   RUN_LOG_NAME_STEM=5_4_fix_splice > /dev/null || { grep -h 'ERROR\|^Error' $(2)/5_4_fix_splice.log; exit 1; }
 grep -h '^Splice' $(2)/5_4_fix_splice.log
-cp $(3)/6_1_fill.sdc $(3)/6_final.sdc
+$(foreach round,$(FIX_RECHECK_ROUNDS),$(call fix_recheck,$(1),$(2),$(3),5_fix_r$(round),$(call recheck_lists,$(round)))$(newline))cp $(3)/6_1_fill.sdc $(3)/6_final.sdc
 $(1) do-6_report do-gds
+endef
+
+define newline
+
+
+endef
+
+# One round of the recheck: the router's checker on the spliced block, then the nets at its markers routed
+# again and spliced. A round after a clean check does nothing.
+# $(call fix_recheck,ORFS call,logs folder,results folder,stem,lists of changed nets)
+define fix_recheck
+if [ ! -f $(3)/done_recheck ] ; then RECHECK_STEM=$(4) RECHECK_NET_FILES='$(5)' RECHECK_TILE=$(RECHECK_TILE) $(1) run RUN_SCRIPT=$(ROOT)/scripts/route_recheck.tcl \
+  RUN_LOG_NAME_STEM=$(4)_check > /dev/null || { grep -h 'ERROR\|^Error' $(2)/$(4)_check.log; exit 1; }; \
+  grep -h '^Recheck' $(2)/$(4)_check.log; \
+  if [ "$$(cat $(3)/$(4)_markers.txt)" = 0 ]; then touch $(3)/done_recheck; else \
+  ROUTE_STEM=$(4) $(1) run RUN_SCRIPT=$(ROOT)/scripts/route_changed.tcl RUN_LOG_NAME_STEM=$(4)_route > /dev/null \
+    || { grep -h 'ERROR\|^Error' $(2)/$(4)_route.log; exit 1; }; \
+  grep -h '^Changed-net routing' $(2)/$(4)_route.log; \
+  ROUTE_STEM=$(4) ROUTE_DETAILED=1 $(1) run RUN_SCRIPT=$(ROOT)/scripts/splice_fill.tcl RUN_LOG_NAME_STEM=$(4)_splice \
+    > /dev/null || { grep -h 'ERROR\|^Error' $(2)/$(4)_splice.log; exit 1; }; \
+  grep -h '^Splice' $(2)/$(4)_splice.log; fi; fi
 endef

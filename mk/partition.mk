@@ -34,7 +34,7 @@ ROUTE_STAMP := $(PARTITION_WORK)/stamps/route-$(ROUTE_HASH)
 # Slew and capacitance in percent, hold and setup in ps. Sign-off read the partition's slews and hold
 # exactly as the flow's extraction does (run s6: 0.3249 ns and -2.7 ps in both), so the margins are small.
 PARTITION_FIX_MARGINS := slew 5 cap 5 hold 3 setup 10
-FIX_HASH := $(call hash,$(FIX_SCRIPTS),$(ROUTE_HASH) $(PARTITION_FIX_MARGINS))
+FIX_HASH := $(call hash,$(FIX_SCRIPTS),$(ROUTE_HASH) $(PARTITION_FIX_MARGINS) $(FIX_RECHECK))
 FIX_STAMP := $(PARTITION_WORK)/stamps/fix-$(FIX_HASH)
 
 .PHONY: synth gp place partition check-floorplan

@@ -31,7 +31,7 @@ TOP_ROUTE_STAMP := $(TOP_WORK)/stamps/route-$(TOP_PLACE_HASH)
 # capacitance margins to no miss on its extraction; its hold of +1.2 ps was too thin against sign-off.
 TOP_FIX_MARGINS := slew 20 cap 20 hold 8 setup 10
 TOP_FIX_STAMP := $(TOP_WORK)/stamps/fix-$(call hash,$(FIX_SCRIPTS) $(wildcard $(TOP_TIMING_VIEWS)),\
-  $(TOP_PLACE_HASH) $(TOP_FIX_MARGINS) $(words $(wildcard $(TOP_TIMING_VIEWS))))
+  $(TOP_PLACE_HASH) $(TOP_FIX_MARGINS) $(FIX_RECHECK) $(words $(wildcard $(TOP_TIMING_VIEWS))))
 TOP_LOGS := $(TOP_WORK)/logs/asap7/precoder_top/base
 
 .PHONY: top-synth top-place top

@@ -336,3 +336,43 @@ changed the design are beside this file.
      - 
      - 
      - 
+   * - pfix3, p4
+     - partition fix stage on s6's routed database, then its sign-off
+       (:doc:`r22_fix_stages`)
+     - fix stage; sign-off FAIL on routing and drc (42 markers between
+       changed and held nets) and two stale pending rows
+     - +0.027
+     - 0
+     - +0.003 (sign-off, FF)
+     - 
+     - 42 (sign-off)
+     - 
+   * - f3, t7
+     - top fix stage on m1's routed top with pfix3's views, then its
+       sign-off (:doc:`r22_fix_stages`)
+     - fix stage; sign-off slack and electrical pass, routing fails
+     - +0.043
+     - 0
+     - 
+     - 
+     - 137 (sign-off)
+     - 
+   * - k1
+     - top clock tree study: gate copies for far registers, free-branch
+       delay (:doc:`r23_top_clock_study_k1`)
+     - tree and global routing on a copy of m1's placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - e8
+     - gain-cap ECO on pfix3's repaired database (committed scripts)
+     - detailed routing, finish, frozen check (passes)
+     - +0.027
+     - 0
+     - +0.002
+     - 
+     - 19 (router)
+     - 
