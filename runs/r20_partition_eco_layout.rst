@@ -150,3 +150,34 @@ Open:
   the frozen block's 3, the extra one not identified.
 * ``make eco-signoff``, the top on the ECO'd partition and the ECO's hand-off
   were not run.
+
+e8: the ECO on the repaired partition
+-------------------------------------
+
+``make eco-layout ECO_CORES=3`` from a clean clone of ``aff184a``, with the
+frozen database of the partition's fix stage pfix3 (before its recheck
+rounds), the committed ECO scripts and the shared router scripts
+(``scripts/route_changed.tcl``, ``scripts/splice_fill.tcl``); 38 minutes.
+
+* ``ECO layout: 1627 cells removed, 1926 cells added (53 by repair), 2202
+  nets rerouted with 19709 guides``
+* ``Changed-net routing: 2202 changed nets, 0 unrouted, 19 violations, 0
+  antenna violations, 1473 s, peak memory 10.3 GB`` (end-of-line 10,
+  shorts 3, recheck 6)
+* ``ECO u_engine.u_projector.u_output_stage: ... worst setup 27.5 ps (stage
+  240.6), worst hold 2.4 ps (stage 7.4), extracted, 0 frozen cells moved, 0
+  frozen cells removed outside the stage``; held nets ``76789 keep their
+  pins, ... 0 wires changed``; the self-test with a moved cell and a moved
+  pin fails as it must.
+* The final report counts 18 slew violations.
+
+Causes found on e7's databases: 20 of e7's 22 slew pins are on
+``acc_im[32]`` and ``acc_im[38]`` of lane 0, stage inputs that the old stage
+never read, each driven by a frozen INVx1 (``_50128_``, ``_50140_``) into a
+new branch 57 to 98 um long to a boundary buffer in the fence. ``_50140_``
+cannot grow in place (the frozen ``hold10269`` abuts it), and [frozen]
+placement forbids moving it; a BUFx4 beside each such driver would take the
+long branch. 80 held nets have M1 to M3 shapes over a new cell, the held side
+of every marker inside the fence; routing them again, as the fix stage's
+recheck does, needs the frozen check to accept their changed wires by name.
+Neither was tried, and ``make eco-signoff`` was not run.
