@@ -76,10 +76,17 @@ since their inputs' content had not changed.
 * Final report: setup +42.63 ps, 0 slew and capacitance violations.
 
 The top's sign-off of f3 (run t7, ``make signoff-top`` from a clean clone of
-``94bd3f7``) passed slack and electrical (the first time at the top) and
-failed routing on 137 markers, every one between a changed and a held net
+``94bd3f7``, 84 minutes at 7 jobs beside other runs) ended
+``SIGNOFF FAIL precoder_top (not signed off): 25 passed; failed: routing,
+drc; open: clocks, levels``. Slack and electrical passed, the first time at
+the top: setup +42.6 ps at SS, hold +4.8 ps at FF (m1: +51.1 and -9.6 ps).
+Routing failed on 137 markers, every one between a changed and a held net
 (``Corner Spacing`` 84 on M3, 25 on M2, 7 on M4, 1 on M5; end-of-line 19 on
-M4; one M4 spacing). The recheck was not run at the top in this session.
+M4; one M4 spacing), and drc on the same places (M2.S.6 21, M3.S.6 102,
+M4.S.2 8). Clocks: port skew 81.7 ps at SS, clock slew 121.2 ps at TT on 23
+pins. Levels read ``no run of its own has judged this GDS``: run p5 had
+emptied the partition's report folder before the top's levels check ran. The recheck was not run at the top in this
+session.
 
 Hand steps
 ----------
