@@ -376,3 +376,13 @@ changed the design are beside this file.
      - 
      - 19 (router)
      - 
+   * - p5, s7
+     - the partition's sign-off after three recheck rounds, then flat timing
+       and the clock check on it with t7's top (:doc:`r22_fix_stages`)
+     - sign-off OPEN, 26 passed; open routing (9 markers) and drc
+     - +0.027
+     - 0
+     - +0.003 (sign-off, FF)
+     - 
+     - 9 (sign-off)
+     - 

@@ -55,7 +55,25 @@ whole partition in one check took 39 GB and was stopped by the kernel; one
 under 9 GB.
 
 * Round 1: ``Recheck 5_fix_r1: 51 markers on changed nets in 8 boxes, 63
-  signal nets to route again, 471 s``.
+  signal nets to route again, 471 s``; ``63 changed nets, 0 unrouted, 0
+  violations``.
+* Round 2: ``28 markers on changed nets in 8 boxes, 27 signal nets to route
+  again, 507 s``; ``27 changed nets, 0 unrouted, 0 violations``.
+* Round 3: ``21 markers on changed nets in 8 boxes, 17 signal nets to route
+  again, 558 s``; ``17 changed nets, 0 unrouted, 0 violations``. No check
+  follows the last round. The three rounds, the final report and GDS took 51
+  minutes.
+
+The checker's counts include false markers at its boxes' edges, which
+sign-off leaves out. Sign-off of the result (run p5, ``make signoff-partition``
+from a clean clone of ``03055bd``, views regenerated first) ended
+``SIGNOFF OPEN precoder_partition (not signed off): 26 passed; open: routing,
+drc``: setup +27.4 ps, hold +2.7 ps, slack and electrical pass, power 48.8
+mW, IR 0.43%, clock latency 271 ps, and 9 router markers (corner spacing: 7
+on M3, 1 on M2, 1 on M5; 42 in p4) with DRC M2.S.6 1 and M3.S.6 1 at two of
+them. The rounds converge, slowly: each reroute of a marker's nets can meet
+another held net. More rounds, or a checker pass inside the router session
+against the held wires, are the next step.
 
 Top (on m1's routed top, run f3)
 --------------------------------
