@@ -103,8 +103,8 @@ Routing failed on 137 markers, every one between a changed and a held net
 M4; one M4 spacing), and drc on the same places (M2.S.6 21, M3.S.6 102,
 M4.S.2 8). Clocks: port skew 81.7 ps at SS, clock slew 121.2 ps at TT on 23
 pins. Levels read ``no run of its own has judged this GDS``: run p5 had
-emptied the partition's report folder before the top's levels check ran. The recheck was not run at the top in this
-session.
+emptied the partition's report folder before the top's levels check ran.
+The recheck has not run at the top.
 
 Hand steps
 ----------

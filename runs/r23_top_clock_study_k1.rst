@@ -93,7 +93,7 @@ Trials
   trim. The trims then moved the egress output group later, and port skew got
   worse (204 to 271 registers over). Not kept.
 
-Neither went into the flow this session: the top was not rebuilt, and the
+Neither went into the flow, since the top was not rebuilt, and the
 gate copies were not taken through detailed routing, extraction, FF hold,
 equivalence or the scan check. The slew figure is from the run with both
 changes. Port skew needs the port registers balanced across columns: delay
