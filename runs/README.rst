@@ -386,3 +386,12 @@ changed the design are beside this file.
      - 
      - 9 (sign-off)
      - 
+   * - ci7
+     - ``.ci/run`` from a clean clone of ``4d17dd1``, empty HOME
+     - CI, 14 of 14 parts pass in 1,068 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
