@@ -11,11 +11,16 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*
 # up to three rounds of the router's checker around the changed wires with the nets at its markers routed
 # again (scripts/route_recheck.tcl), then the flow's final report and GDS from the repaired database.
 FIX_SCRIPTS := scripts/fix_stage.tcl scripts/route_changed.tcl scripts/splice_fill.tcl scripts/route_handoff.tcl \
-  scripts/route_recheck.tcl
-FIX_RECHECK_ROUNDS := 1 2 3
+  scripts/route_recheck.tcl scripts/route_check_box.tcl
+# Each round roughly halved the markers on the changed nets (partition: 51, 28, 21; sign-off then found 9,
+# run p5). A round after a clean check does nothing, so the rounds past convergence cost nothing.
+FIX_RECHECK_ROUNDS := 1 2 3 4 5 6 7 8
 RECHECK_TILE := 20
+RECHECK_HALO := 2
+# Columns checked at once, each at four threads and under 9 GB at the partition
+RECHECK_JOBS := 2
 # What the fix stamps carry of the recheck
-FIX_RECHECK = rounds $(FIX_RECHECK_ROUNDS) tile $(RECHECK_TILE)
+FIX_RECHECK = rounds $(FIX_RECHECK_ROUNDS) tile $(RECHECK_TILE) halo $(RECHECK_HALO)
 # The lists of nets that the stage and the rounds before round N changed
 recheck_lists = 5_fix_nets.txt $(foreach round,$(wordlist 2,$(1),$(FIX_RECHECK_ROUNDS)),5_fix_r$(shell expr $(round) - 1)_nets.txt)
 
@@ -46,7 +51,8 @@ endef
 # again and spliced. A round after a clean check does nothing.
 # $(call fix_recheck,ORFS call,logs folder,results folder,stem,lists of changed nets)
 define fix_recheck
-if [ ! -f $(3)/done_recheck ] ; then RECHECK_STEM=$(4) RECHECK_NET_FILES='$(5)' RECHECK_TILE=$(RECHECK_TILE) $(1) run RUN_SCRIPT=$(ROOT)/scripts/route_recheck.tcl \
+if [ ! -f $(3)/done_recheck ] ; then RECHECK_STEM=$(4) RECHECK_NET_FILES='$(5)' RECHECK_TILE=$(RECHECK_TILE) \
+  RECHECK_HALO=$(RECHECK_HALO) RECHECK_JOBS=$(RECHECK_JOBS) $(1) run RUN_SCRIPT=$(ROOT)/scripts/route_recheck.tcl \
   RUN_LOG_NAME_STEM=$(4)_check > /dev/null || { grep -h 'ERROR\|^Error' $(2)/$(4)_check.log; exit 1; }; \
   grep -h '^Recheck' $(2)/$(4)_check.log; \
   if [ "$$(cat $(3)/$(4)_markers.txt)" = 0 ]; then touch $(3)/done_recheck; else \

@@ -49,40 +49,76 @@ dict for {- name} $changed {
   }
 }
 set report $::env(REPORTS_DIR)/${stem}_check.rpt
-set file [open $report w]
-close $file
-set boxes 0
+# Each column is checked with a halo of RECHECK_HALO um, and a marker counts only in the column that holds
+# its centre: the bare checker reports false markers at a box's edges (round 3 of the partition's first
+# recheck counted 21 markers where sign-off found 9), and each false one sent two nets to be routed again.
+# RECHECK_JOBS columns are checked at once, each at four threads at most.
+set halo [ord::microns_to_dbu $::env(RECHECK_HALO)]
 set check_script [file dirname [file normalize [info script]]]/route_check_box.tcl
+set threads [expr {min($::env(NUM_CORES), 4)}]
+set jobs_file $::env(RESULTS_DIR)/${stem}_boxes.txt
+set jobs [open $jobs_file w]
+set cores {}
+set boxes 0
 foreach x [lsort -integer [dict keys $touched]] {
   set rows [lsort -integer [dict keys [dict get $touched $x]]]
-  set box [list [expr {max([$die xMin], $x * $tile)}] [expr {max([$die yMin], [lindex $rows 0] * $tile)}] \
+  set core [list [expr {max([$die xMin], $x * $tile)}] [expr {max([$die yMin], [lindex $rows 0] * $tile)}] \
     [expr {min([$die xMax], ($x + 1) * $tile)}] [expr {min([$die yMax], ([lindex $rows end] + 1) * $tile)}]]
-  set ::env(CHECK_BOX) $box
-  set ::env(CHECK_BOX_ODB) $::env(RESULTS_DIR)/6_1_fill.odb
-  set ::env(CHECK_BOX_REPORT) $report.part
-  file delete $report.part
-  exec $::env(OPENROAD_EXE) -no_init -exit -threads [expr {min($::env(NUM_CORES), 4)}] $check_script \
-    >@ stdout 2>@ stderr
-  if {![file exists $report.part]} {
-    utl::error FLW 987 "The check of box $box wrote no report."
-  }
-  set part [open $report.part]
-  set text [read $part]
-  close $part
-  set file [open $report a]
-  puts -nonewline $file $text
-  close $file
+  lassign $core x1 y1 x2 y2
+  set box [list [expr {max([$die xMin], $x1 - $halo)}] [expr {max([$die yMin], $y1 - $halo)}] \
+    [expr {min([$die xMax], $x2 + $halo)}] [expr {min([$die yMax], $y2 + $halo)}]]
+  puts $jobs "$box $report.$boxes"
+  lappend cores $core
+  file delete $report.$boxes
   incr boxes
 }
-file delete $report.part
+close $jobs
+exec xargs -P $::env(RECHECK_JOBS) -L 1 sh -c \
+  "CHECK_BOX=\"\$1 \$2 \$3 \$4\" CHECK_BOX_REPORT=\$5 CHECK_BOX_ODB=$::env(RESULTS_DIR)/6_1_fill.odb \
+  $::env(OPENROAD_EXE) -no_init -exit -threads $threads $check_script > \$5.log 2>&1 || exit 255" sh \
+  < $jobs_file >@ stdout 2>@ stderr
+
+# The markers of each column whose centre lies inside it
+set text {}
+set dropped 0
+for {set index 0} {$index < $boxes} {incr index} {
+  if {![file exists $report.$index]} {
+    utl::error FLW 987 "The check of box [lindex $cores $index] wrote no report; see $report.$index.log"
+  }
+  lassign [lindex $cores $index] x1 y1 x2 y2
+  set part [open $report.$index]
+  set marker {}
+  while {[gets $part line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]] && $marker ne ""} {
+      utl::error FLW 988 "Unparsed marker in $report.$index: $marker"
+    }
+    append marker $line "\n"
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> bx1 by1 bx2 by2]} {
+      set cx [ord::microns_to_dbu [expr {($bx1 + $bx2) / 2.0}]]
+      set cy [ord::microns_to_dbu [expr {($by1 + $by2) / 2.0}]]
+      if {$cx >= $x1 && $cx <= $x2 && $cy >= $y1 && $cy <= $y2} {
+        append text $marker
+      } else {
+        incr dropped
+      }
+      set marker {}
+    }
+  }
+  close $part
+  if {[string trim $marker] ne ""} {
+    utl::error FLW 989 "Unparsed lines at the end of $report.$index: $marker"
+  }
+  file delete $report.$index $report.$index.log
+}
+set file [open $report w]
+puts -nonewline $file $text
+close $file
+puts "Recheck $stem: $dropped markers in the halos left to their own columns"
 
 # Markers that name no changed net lie between held wires, which sign-off passed before the stage;
 # the bare checker also reports false markers at its boxes' edges.
 set markers 0
 set names [dict create]
-set file [open $report]
-set text [read $file]
-close $file
 foreach {- sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
   set marker_nets {}
   set on_changed 0
