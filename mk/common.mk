@@ -8,19 +8,21 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*
 
 # FIX STAGE
 # Repair on a level's extracted routed database, routing of the changed nets with every other wire held,
-# up to three rounds of the router's checker around the changed wires with the nets at its markers routed
+# up to eight rounds of the router's checker around the changed wires with a net at each marker routed
 # again (scripts/route_recheck.tcl), then the flow's final report and GDS from the repaired database.
 FIX_SCRIPTS := scripts/fix_stage.tcl scripts/route_changed.tcl scripts/splice_fill.tcl scripts/route_handoff.tcl \
   scripts/route_recheck.tcl scripts/route_check_box.tcl
-# Each round roughly halved the markers on the changed nets (partition: 51, 28, 21; sign-off then found 9,
-# run p5). A round after a clean check does nothing, so the rounds past convergence cost nothing.
+# A round after a clean check does nothing, so the rounds past convergence cost nothing.
 FIX_RECHECK_ROUNDS := 1 2 3 4 5 6 7 8
+# Tiles and halo in um; boxes of at most RECHECK_ROWS tiles, under about 8 GB each at the partition
 RECHECK_TILE := 20
+RECHECK_ROWS := 3
 RECHECK_HALO := 2
-# Columns checked at once, each at four threads and under 9 GB at the partition
+RECHECK_GCELL := 3
 RECHECK_JOBS := 2
 # What the fix stamps carry of the recheck
-FIX_RECHECK = rounds $(FIX_RECHECK_ROUNDS) tile $(RECHECK_TILE) halo $(RECHECK_HALO)
+FIX_RECHECK = rounds $(FIX_RECHECK_ROUNDS) tile $(RECHECK_TILE) rows $(RECHECK_ROWS) halo $(RECHECK_HALO) \
+  gcell $(RECHECK_GCELL)
 # The lists of nets that the stage and the rounds before round N changed
 recheck_lists = 5_fix_nets.txt $(foreach round,$(wordlist 2,$(1),$(FIX_RECHECK_ROUNDS)),5_fix_r$(shell expr $(round) - 1)_nets.txt)
 
@@ -47,16 +49,17 @@ define newline
 
 endef
 
-# One round of the recheck: the router's checker on the spliced block, then the nets at its markers routed
-# again and spliced. A round after a clean check does nothing.
+# One round of the recheck: the router's checker around the changed wires, then one changed net at each
+# marker routed again, with a blockage over the marker, and spliced. A round after a clean check does nothing.
 # $(call fix_recheck,ORFS call,logs folder,results folder,stem,lists of changed nets)
 define fix_recheck
 if [ ! -f $(3)/done_recheck ] ; then RECHECK_STEM=$(4) RECHECK_NET_FILES='$(5)' RECHECK_TILE=$(RECHECK_TILE) \
-  RECHECK_HALO=$(RECHECK_HALO) RECHECK_JOBS=$(RECHECK_JOBS) $(1) run RUN_SCRIPT=$(ROOT)/scripts/route_recheck.tcl \
+  RECHECK_ROWS=$(RECHECK_ROWS) RECHECK_HALO=$(RECHECK_HALO) RECHECK_GCELL=$(RECHECK_GCELL) RECHECK_JOBS=$(RECHECK_JOBS) \
+  $(1) run RUN_SCRIPT=$(ROOT)/scripts/route_recheck.tcl \
   RUN_LOG_NAME_STEM=$(4)_check > /dev/null || { grep -h 'ERROR\|^Error' $(2)/$(4)_check.log; exit 1; }; \
   grep -h '^Recheck' $(2)/$(4)_check.log; \
   if [ "$$(cat $(3)/$(4)_markers.txt)" = 0 ]; then touch $(3)/done_recheck; else \
-  ROUTE_STEM=$(4) $(1) run RUN_SCRIPT=$(ROOT)/scripts/route_changed.tcl RUN_LOG_NAME_STEM=$(4)_route > /dev/null \
+  ROUTE_STEM=$(4) ROUTE_BLOCKAGES=$(4)_blockages.txt $(1) run RUN_SCRIPT=$(ROOT)/scripts/route_changed.tcl RUN_LOG_NAME_STEM=$(4)_route > /dev/null \
     || { grep -h 'ERROR\|^Error' $(2)/$(4)_route.log; exit 1; }; \
   grep -h '^Changed-net routing' $(2)/$(4)_route.log; \
   ROUTE_STEM=$(4) ROUTE_DETAILED=1 $(1) run RUN_SCRIPT=$(ROOT)/scripts/splice_fill.tcl RUN_LOG_NAME_STEM=$(4)_splice \

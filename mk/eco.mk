@@ -76,6 +76,9 @@ ECO_FROZEN_WORK ?= $(PARTITION_WORK)
 ECO_FROZEN_STAGE ?= 6_final
 ECO_FROZEN_RESULTS = $(ECO_FROZEN_WORK)/results/asap7/precoder_partition/base
 ECO_WORK ?= $(BUILD)/flow/partition_eco
+# The flow runs in its own folder, so work folders given relative to the checkout are made absolute.
+override ECO_WORK := $(abspath $(ECO_WORK))
+override ECO_FROZEN_WORK := $(abspath $(ECO_FROZEN_WORK))
 ECO_RESULTS = $(ECO_WORK)/results/asap7/precoder_partition/base
 ECO_LOGS = $(ECO_WORK)/logs/asap7/precoder_partition/base
 ECO_STAGE_PATH := u_engine.u_projector.u_output_stage
@@ -87,8 +90,13 @@ ECO_DETAILED_ROUTE ?= 1
 ECO_PARASITICS = $(if $(filter 0,$(ECO_DETAILED_ROUTE)),global_routing,$(ECO_RESULTS)/6_final.spef)
 ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PARTITION_CONFIG) \
   WORK_HOME=$(ECO_WORK) LANES=$(LANES) NUM_CORES=$(ECO_CORES) DONT_USE_CELLS='$(DONT_USE)'
+# Held nets that the ECO routed again, over its new cells or at the recheck's markers, are listed by name in
+# the route hand-off's lists, and only these may change their wires. Frozen cells that the ECO grew in
+# place are listed in 5_eco_resized.txt.
 ECO_CHECK = ECO_CHECK_ODB=$(ECO_RESULTS)/$(1).odb ECO_FROZEN_ODB=$(ECO_RESULTS)/eco_frozen.odb \
   ECO_CHECK_SDC=$(ECO_RESULTS)/6_final.sdc ECO_CHECK_PARASITICS=$(2) ECO_STAGE_PATH=$(ECO_STAGE_PATH) \
+  ECO_CHECK_NET_FILES="$$(ls $(ECO_RESULTS)/5_eco_nets.txt $(ECO_RESULTS)/5_eco_r*_nets.txt 2> /dev/null)" \
+  ECO_CHECK_RESIZED=$(ECO_RESULTS)/5_eco_resized.txt \
   $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/eco/layout/frozen_check.tcl RUN_LOG_NAME_STEM=7_eco_check_$(1)
 
 .PHONY: eco-layout eco-signoff
@@ -98,6 +106,15 @@ ECO_ROUTE = ROUTE_STEM=5_eco ROUTE_ARGS='$(ECO_ROUTE_ARGS)' \
   $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/scripts/route_changed.tcl RUN_LOG_NAME_STEM=5_eco_route > /dev/null \
   || { grep -h 'ERROR\|^Error' $(ECO_LOGS)/5_eco_route.log; exit 1; }; \
   grep -h '^Held nets\|^Guides\|^Changed-net routing' $(ECO_LOGS)/5_eco_route.log
+
+# RECHECK
+# The fix stage's recheck rounds (mk/common.mk) on the ECO's splice, under the stems 5_eco_r1 and on. The
+# router session above does not judge corner spacing and end-of-line rules between a changed wire and a
+# held one (run e8: 19 markers, most against held M2 wires in the fence).
+ECO_RECHECK_ROUNDS ?= $(FIX_RECHECK_ROUNDS)
+eco_recheck_lists = 5_eco_nets.txt $(foreach round,$(wordlist 2,$(1),$(ECO_RECHECK_ROUNDS)),5_eco_r$(shell expr $(round) - 1)_nets.txt)
+# One column at a time, because ECO_CORES threads and 12 GB are the ECO's share of the machine
+eco-layout: RECHECK_JOBS := 1
 
 # The ECO's netlist for sign-off: the frozen netlist with the output stage's module taken from the
 # stage's own synthesis
@@ -137,12 +154,14 @@ eco-layout: eco-patched
 	  ECO_DETAILED_ROUTE=$(ECO_DETAILED_ROUTE) \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/eco/layout/eco.tcl RUN_LOG_NAME_STEM=5_eco > /dev/null \
 	  || { grep -h 'ERROR\|^Error' $(ECO_LOGS)/5_eco.log; exit 1; }
-	grep -h '^Frozen\|^Old stage\|^Edit:\|^Boundary buffers\|^Placement\|^After\|^Paths\|^Removed\|^Unused\|^ECO layout' $(ECO_LOGS)/5_eco.log
+	grep -h '^Frozen\|^Old stage\|^Edit:\|^Boundary buffers\|^Placement\|^After\|^Paths\|^Removed\|^Unused\|^Weak frozen\|^Nets over\|^ECO layout' $(ECO_LOGS)/5_eco.log
 	$(if $(filter 0,$(ECO_DETAILED_ROUTE)),,$(ECO_ROUTE))
 	ROUTE_STEM=5_eco ROUTE_DETAILED=$(ECO_DETAILED_ROUTE) \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/scripts/splice_fill.tcl RUN_LOG_NAME_STEM=5_eco_finish > /dev/null \
 	  || { grep -h 'ERROR\|^Error' $(ECO_LOGS)/5_eco_finish.log; exit 1; }
 	grep -h '^Splice' $(ECO_LOGS)/5_eco_finish.log || true
+	rm -f $(ECO_RESULTS)/done_recheck
+	$(if $(filter 0,$(ECO_DETAILED_ROUTE)),,$(foreach round,$(ECO_RECHECK_ROUNDS),$(call fix_recheck,$(ORFS_ECO),$(ECO_LOGS),$(ECO_RESULTS),5_eco_r$(round),$(call eco_recheck_lists,$(round)))$(newline)))
 	$(ORFS_ECO) do-6_report do-gds $(if $(filter 0,$(ECO_DETAILED_ROUTE)),SKIP_DETAILED_ROUTE=1)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(call ECO_CHECK,6_final,$(ECO_PARASITICS)) > /dev/null \

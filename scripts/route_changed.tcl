@@ -86,6 +86,24 @@ while {[gets $file line] >= 0} {
 close $file
 puts "Guides: $guides for [dict size $changed] changed nets"
 
+# BLOCKAGES AT EARLIER MARKERS
+# A recheck round (scripts/route_recheck.tcl) lists the markers that the router's checker found between a
+# changed and a held wire, a rule that this session does not judge against special wiring. Each becomes
+# a routing blockage, so that the net routed again keeps clear of the place.
+set blocked 0
+if {[info exists ::env(ROUTE_BLOCKAGES)]} {
+  foreach blockage_file $::env(ROUTE_BLOCKAGES) {
+    set file [open $::env(RESULTS_DIR)/$blockage_file]
+    while {[gets $file line] >= 0} {
+      lassign $line layer x1 y1 x2 y2
+      odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+      incr blocked
+    }
+    close $file
+  }
+}
+puts "Blockages: $blocked at earlier markers"
+
 # DETAILED ROUTING
 # DEF does not carry the routing layers that the database keeps, and without them the router used
 # M7 to M9 as well.

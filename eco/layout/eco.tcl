@@ -992,7 +992,77 @@ foreach inst $new_insts {
 # flop would cut its hold margin, which repair cannot restore there. Clock nets and partition pins
 # stay as they are.
 set boundary_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set boundary_inverter_master [$db findMaster INVx2_ASAP7_75t_R]
 set boundary_buffers {}
+
+# WEAK FROZEN DRIVERS
+# A frozen cell of drive 1 far from the fence cannot take the new branch to its boundary buffer (run e8:
+# 18 slew pins up to 387 ps on acc_im[32] and acc_im[38] of lane 0, each driven by an INVx1 some 55 to
+# 75 um from the fence). [frozen] keeps every frozen cell in place and every new cell in the fence, so
+# such a driver grows in place where the sites to its right are free. Else, if it is an inverter with a
+# stronger driver on its input, the boundary cell becomes an inverter on that input, and the frozen
+# inverter keeps its frozen loads alone.
+set weak_driver_distance [ord::microns_to_dbu 40]
+set resized_frozen {}
+set tapped_frozen {}
+proc drive_strength {master} {
+  if {[regexp {x(\d+)[a-z]*_ASAP7} $master -> drive]} {
+    return $drive
+  }
+  return 0
+}
+proc fence_distance {inst} {
+  global fence
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [expr {max(0, [$fence xMin] - $x, $x - [$fence xMax]) + max(0, [$fence yMin] - $y, $y - [$fence yMax])}]
+}
+proc sites_free {inst right} {
+  global block
+  set box [$inst getBBox]
+  if {$right > [[$block getCoreArea] xMax]} {
+    return 0
+  }
+  foreach other [$block getInsts] {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < $right && [$other_box xMax] > [$box xMin]
+        && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      return 0
+    }
+  }
+  return 1
+}
+# Grows a frozen cell in place to drive 2 or 3 of its own flavour; returns 1 when it fits.
+proc resize_in_place {inst} {
+  global db
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(\w+)x1_(ASAP7_75t_\w+)$} $master -> function flavor]} {
+    return 0
+  }
+  set location [$inst getLocation]
+  foreach drive {3 2} {
+    set bigger [$db findMaster ${function}x${drive}_$flavor]
+    if {$bigger eq "NULL" || [$bigger getHeight] != [[$inst getMaster] getHeight]} {
+      continue
+    }
+    if {![sites_free $inst [expr {[[$inst getBBox] xMin] + [$bigger getWidth]}]]} {
+      continue
+    }
+    if {![$inst swapMaster $bigger]} {
+      continue
+    }
+    if {[$inst getLocation] eq $location} {
+      return 1
+    }
+    $inst swapMaster [$db findMaster $master]
+    $inst setLocation {*}$location
+  }
+  return 0
+}
 foreach net [touched_nets] {
   set source [driver $net]
   if {$source eq "" || [llength [$net getBTerms]] || [$net getSigType] in {POWER GROUND CLOCK}} {
@@ -1027,10 +1097,26 @@ foreach net [touched_nets] {
   if {$new_source && !$frozen_functional} {
     set moved_pins $frozen_pins
   }
+  set master $boundary_buffer_master
+  set input_net $net
+  set source_inst [$source getInst]
+  if {!$new_source && [drive_strength [[$source_inst getMaster] getName]] == 1
+      && [fence_distance $source_inst] > $weak_driver_distance} {
+    set source_input [$source_inst findITerm A]
+    set input_driver [expr {$source_input eq "NULL" ? "" : [driver [$source_input getNet]]}]
+    if {[resize_in_place $source_inst]} {
+      lappend resized_frozen $source_inst
+    } elseif {[string match INV* [[$source_inst getMaster] getName]] && $input_driver ne ""
+        && [is_iterm $input_driver] && [drive_strength [[[$input_driver getInst] getMaster] getName]] > 2} {
+      set master $boundary_inverter_master
+      set input_net [$source_input getNet]
+      lappend tapped_frozen $source_inst
+    }
+  }
   set index [llength $boundary_buffers]
-  set buffer [odb::dbInst_create $block $boundary_buffer_master "${prefix}eco_boundary_buffer_$index"]
+  set buffer [odb::dbInst_create $block $master "${prefix}eco_boundary_buffer_$index"]
   set buffer_net [odb::dbNet_create $block "${prefix}eco_boundary_$index"]
-  [$buffer findITerm A] connect $net
+  [$buffer findITerm A] connect $input_net
   [$buffer findITerm Y] connect $buffer_net
   foreach iterm $moved_pins {
     move_pin $iterm $buffer_net
@@ -1040,8 +1126,24 @@ foreach net [touched_nets] {
   set is_new($buffer) 1
 }
 touch_nets $boundary_buffers
+# A resized cell's pins moved, so every net on it is routed again, and the check takes its name.
+touch_nets $resized_frozen
+set file [open $::env(RESULTS_DIR)/5_eco_resized.txt w]
+foreach inst $resized_frozen {
+  puts $file [$inst getName]
+}
+close $file
 global_connect
 puts "Boundary buffers: [llength $boundary_buffers]"
+proc inst_names {insts} {
+  set names {}
+  foreach inst $insts {
+    lappend names "[$inst getName] ([[$inst getMaster] getName])"
+  }
+  return [join $names {, }]
+}
+puts "Weak frozen drivers: [llength $resized_frozen] resized in place [inst_names $resized_frozen],\
+  [llength $tapped_frozen] read through a boundary inverter [inst_names $tapped_frozen]"
 
 # PLACEMENT
 # Global placement of the new cells alone inside the stage's fence, then legalization and detailed
@@ -1202,6 +1304,16 @@ global_connect
 global_route -start_incremental -allow_congestion
 place_new 0
 puts [format "Placement: stage wirelength %.0f um after repair" [stage_wirelength]]
+
+# NETS OVER NEW CELLS
+# A held wire over a new cell on M1 or M2 blocks its pins, as in the fix stage (run e8: the held side of
+# every router marker in the fence). Such nets lose their wires and are routed with the changed ones.
+source $::env(PROJECT_SCRIPTS)/route_handoff.tcl
+set crossing [nets_over_cells [concat $new_insts $resized_frozen] {M1 M2}]
+foreach net $crossing {
+  dict set touched [$net getName] 1
+}
+puts "Nets over new cells: [llength $crossing] routed again"
 destroy_wires [touched_nets]
 global_route -end_incremental -allow_congestion -verbose
 
@@ -1233,7 +1345,6 @@ puts [format "Paths of the new stage, with %s parasitics: worst setup slack %.1f
 set rerouted_nets [touched_nets]
 # The count of rerouted nets goes into the database for the frozen check's report.
 odb::dbIntProperty_create $block eco_rerouted_nets [llength $rerouted_nets]
-source $::env(PROJECT_SCRIPTS)/route_handoff.tcl
 set guides [write_route_handoff $rerouted_nets 5_eco]
 
 puts [format "ECO layout: %d cells removed, %d cells added (%d by repair), %d nets rerouted with %d guides, %.0f s" \

@@ -70,6 +70,20 @@ if {$eco_group eq "NULL" || [box_text [lindex [[$eco_group getRegion] getBoundar
 proc is_filler {inst} {
   return [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
 }
+# Frozen cells of drive 1 that the ECO grew in place, by name. Each keeps its place and function.
+set resized_by_name [dict create]
+if {[info exists ::env(ECO_CHECK_RESIZED)] && [file exists $::env(ECO_CHECK_RESIZED)]} {
+  set file [open $::env(ECO_CHECK_RESIZED)]
+  foreach name [split [string trim [read $file]] "\n"] {
+    dict set resized_by_name $name 1
+  }
+  close $file
+}
+proc cell_function {master} {
+  regsub {x\d+[a-z]*_ASAP7.*$} $master {} function
+  return $function
+}
+set resized_in_place 0
 set removed 0
 set removed_outside {}
 set moved {}
@@ -89,8 +103,14 @@ foreach inst [$frozen getInsts] {
     lappend removed_outside $name
     continue
   }
-  if {[[$inst getMaster] getName] ne [[$eco_inst getMaster] getName]} {
-    lappend resized "$name [[$inst getMaster] getName] -> [[$eco_inst getMaster] getName]"
+  set master [[$inst getMaster] getName]
+  set eco_master [[$eco_inst getMaster] getName]
+  if {$master ne $eco_master} {
+    if {[dict exists $resized_by_name $name] && [cell_function $master] eq [cell_function $eco_master]} {
+      incr resized_in_place
+    } else {
+      lappend resized "$name $master -> $eco_master"
+    }
   }
   if {[$inst getLocation] ne [$eco_inst getLocation] || [$inst getOrient] ne [$eco_inst getOrient]} {
     lappend moved "$name [$inst getLocation] [$inst getOrient] -> [$eco_inst getLocation] [$eco_inst getOrient]"
@@ -118,7 +138,16 @@ foreach {list what} [list $moved "frozen cells moved" $resized "frozen cells res
 }
 
 # WIRES
-# A net that reaches no cell of the stage and keeps its pins must keep its frozen wire exactly.
+# A net that reaches no cell of the stage and keeps its pins must keep its frozen wire exactly, unless the
+# ECO routed it again by name: a held net over a new cell, or one at a marker of the recheck rounds.
+set listed [dict create]
+foreach list_file [expr {[info exists ::env(ECO_CHECK_NET_FILES)] ? $::env(ECO_CHECK_NET_FILES) : ""}] {
+  set file [open $list_file]
+  foreach name [split [string trim [read $file]] "\n"] {
+    dict set listed $name 1
+  }
+  close $file
+}
 proc pin_names {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -146,6 +175,7 @@ proc same_wire {wire other} {
 set held 0
 set held_wires 0
 set wire_changes {}
+set listed_changes 0
 foreach net [$frozen getNets] {
   set eco_net [$block findNet [$net getName]]
   if {[$net isSpecial] || $eco_net eq "NULL"} {
@@ -159,11 +189,17 @@ foreach net [$frozen getNets] {
   if {[$net getWire] ne "NULL"} {
     incr held_wires
   }
-  if {![same_wire [$net getWire] [$eco_net getWire]]} {
+  if {[same_wire [$net getWire] [$eco_net getWire]]} {
+    continue
+  }
+  if {[dict exists $listed [$net getName]] && [$eco_net getWire] ne "NULL"} {
+    incr listed_changes
+  } else {
     lappend wire_changes [$net getName]
   }
 }
-puts "Held nets: $held keep their pins, $held_wires of them with wires, [llength $wire_changes] wires changed"
+puts "Held nets: $held keep their pins, $held_wires of them with wires, $listed_changes wires routed again by name,\
+  [llength $wire_changes] other wires changed"
 if {[llength $wire_changes]} {
   lappend failures "[llength $wire_changes] nets outside the ECO changed their wires, such as [lindex $wire_changes 0]"
 }
@@ -221,6 +257,6 @@ foreach delay {max min} {
     }
   }
 }
-puts [format "ECO %s: %d cells removed, %d cells added, %d nets rerouted, worst setup %.1f ps (stage %.1f), worst hold %.1f ps (stage %.1f), %s, %d frozen cells moved, %d frozen cells removed outside the stage" \
+puts [format "ECO %s: %d cells removed, %d cells added, %d nets rerouted, worst setup %.1f ps (stage %.1f), worst hold %.1f ps (stage %.1f), %s, %d frozen cells moved, %d frozen cells removed outside the stage, %d frozen cells resized in place by name" \
   $::env(ECO_STAGE_PATH) $removed $added [$rerouted getValue] $setup $stage(max) $hold $stage(min) $basis \
-  [llength $moved] [llength $removed_outside]]
+  [llength $moved] [llength $removed_outside] $resized_in_place]
