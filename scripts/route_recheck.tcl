@@ -130,9 +130,22 @@ puts "Recheck $stem: $dropped markers in the halos left to their own boxes"
 # One net a marker: the changed net of the latest list, whose wires the held-net session laid without
 # judging the other net's. Rerouting both nets doubled the nets of each round, and with them the new
 # markers (partition, p5's database: 19 markers, then 17 after one such round). Each marker becomes a
-# blockage on its layer for that session (scripts/route_changed.tcl, ROUTE_BLOCKAGES), 10 nm larger all
-# round, so that the net cannot return to the same place.
+# blockage on its layer, 10 nm larger all round, for this round's session and every later one
+# (scripts/route_changed.tcl, ROUTE_BLOCKAGES), since nets went back to an earlier round's place. Where
+# a marker stands on an earlier blockage (RECHECK_BLOCKAGE_FILES), the chosen net could not keep clear
+# of it, as at a pin, and the marker's other net goes instead.
 set bloat [ord::microns_to_dbu 0.01]
+set earlier [dict create]
+if {[info exists ::env(RECHECK_BLOCKAGE_FILES)]} {
+  foreach blockage_file $::env(RECHECK_BLOCKAGE_FILES) {
+    set file [open $::env(RESULTS_DIR)/$blockage_file]
+    while {[gets $file line] >= 0} {
+      dict set earlier $line 1
+    }
+    close $file
+  }
+}
+set repeated 0
 set markers 0
 set names [dict create]
 set file [open $report w]
@@ -151,15 +164,27 @@ foreach record $kept {
   if {$chosen eq ""} {
     continue
   }
+  set blockage [list $layer [expr {[ord::microns_to_dbu $bx1] - $bloat}] \
+    [expr {[ord::microns_to_dbu $by1] - $bloat}] [expr {[ord::microns_to_dbu $bx2] + $bloat}] \
+    [expr {[ord::microns_to_dbu $by2] + $bloat}]]
+  if {[dict exists $earlier $blockage]} {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$name ne $chosen && $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        set chosen $name
+        incr repeated
+        break
+      }
+    }
+  }
   incr markers
   puts -nonewline $file $marker
   dict set names $chosen 1
-  puts $blockages [list $layer [expr {[ord::microns_to_dbu $bx1] - $bloat}] \
-    [expr {[ord::microns_to_dbu $by1] - $bloat}] [expr {[ord::microns_to_dbu $bx2] + $bloat}] \
-    [expr {[ord::microns_to_dbu $by2] + $bloat}]]
+  puts $blockages $blockage
 }
 close $file
 close $blockages
+puts "Recheck $stem: $repeated markers on earlier blockages, whose other net goes instead"
 
 set nets {}
 foreach name [dict keys $names] {
