@@ -28,7 +28,7 @@ FIX_RECHECK = rounds $(FIX_RECHECK_ROUNDS) tile $(RECHECK_TILE) rows $(RECHECK_R
 recheck_lists = 5_fix_nets.txt $(foreach round,$(wordlist 2,$(1),$(FIX_RECHECK_ROUNDS)),5_fix_r$(shell expr $(round) - 1)_nets.txt)
 recheck_blockages = $(foreach round,$(wordlist 2,$(1),$(FIX_RECHECK_ROUNDS)),5_fix_r$(shell expr $(round) - 1)_blockages.txt)
 
-# $(call fix_stage,ORFS call,logs folder,results folder,margins)
+# $(call fix_stage,ORFS call,logs folder,results folder,margins,router settings)
 define fix_stage
 rm -f $(3)/done_recheck
 FIX_STEP=extract FIX_MARGINS='$(4)' $(1) run RUN_SCRIPT=$(ROOT)/scripts/fix_stage.tcl RUN_LOG_NAME_STEM=5_4_extract \
@@ -36,13 +36,13 @@ FIX_STEP=extract FIX_MARGINS='$(4)' $(1) run RUN_SCRIPT=$(ROOT)/scripts/fix_stag
 FIX_STEP=repair FIX_MARGINS='$(4)' $(1) run RUN_SCRIPT=$(ROOT)/scripts/fix_stage.tcl RUN_LOG_NAME_STEM=5_4_fix \
   > /dev/null || { grep -h 'ERROR\|^Error' $(2)/5_4_fix.log; exit 1; }
 grep -h '^Routed database\|^Repair:\|^After repair\|^Fix stage' $(2)/5_4_fix.log
-ROUTE_STEM=5_fix $(1) run RUN_SCRIPT=$(ROOT)/scripts/route_changed.tcl RUN_LOG_NAME_STEM=5_4_fix_route \
+ROUTE_STEM=5_fix $(5) $(1) run RUN_SCRIPT=$(ROOT)/scripts/route_changed.tcl RUN_LOG_NAME_STEM=5_4_fix_route \
   > /dev/null || { grep -h 'ERROR\|^Error' $(2)/5_4_fix_route.log; exit 1; }
 grep -h '^Held nets\|^Guides\|^Changed-net routing' $(2)/5_4_fix_route.log
 ROUTE_STEM=5_fix ROUTE_DETAILED=1 $(1) run RUN_SCRIPT=$(ROOT)/scripts/splice_fill.tcl \
   RUN_LOG_NAME_STEM=5_4_fix_splice > /dev/null || { grep -h 'ERROR\|^Error' $(2)/5_4_fix_splice.log; exit 1; }
 grep -h '^Splice' $(2)/5_4_fix_splice.log
-$(foreach round,$(FIX_RECHECK_ROUNDS),$(call fix_recheck,$(1),$(2),$(3),5_fix_r$(round),$(call recheck_lists,$(round)),$(call recheck_blockages,$(round)))$(newline))cp $(3)/6_1_fill.sdc $(3)/6_final.sdc
+$(foreach round,$(FIX_RECHECK_ROUNDS),$(call fix_recheck,$(1),$(2),$(3),5_fix_r$(round),$(call recheck_lists,$(round)),$(call recheck_blockages,$(round)),$(5))$(newline))cp $(3)/6_1_fill.sdc $(3)/6_final.sdc
 $(1) do-6_report do-gds
 endef
 
@@ -53,7 +53,7 @@ endef
 
 # One round of the recheck: the router's checker around the changed wires, then one changed net at each
 # marker routed again, with a blockage over the marker, and spliced. A round after a clean check does nothing.
-# $(call fix_recheck,ORFS call,logs folder,results folder,stem,lists of changed nets,earlier blockages)
+# $(call fix_recheck,ORFS call,logs folder,results folder,stem,lists of changed nets,earlier blockages,router settings)
 define fix_recheck
 if [ ! -f $(3)/done_recheck ] ; then RECHECK_STEM=$(4) RECHECK_NET_FILES='$(5)' RECHECK_BLOCKAGE_FILES='$(6)' RECHECK_TILE=$(RECHECK_TILE) \
   RECHECK_ROWS=$(RECHECK_ROWS) RECHECK_HALO=$(RECHECK_HALO) RECHECK_GCELL=$(RECHECK_GCELL) RECHECK_JOBS=$(RECHECK_JOBS) \
@@ -61,7 +61,7 @@ if [ ! -f $(3)/done_recheck ] ; then RECHECK_STEM=$(4) RECHECK_NET_FILES='$(5)' 
   RUN_LOG_NAME_STEM=$(4)_check > /dev/null || { grep -h 'ERROR\|^Error' $(2)/$(4)_check.log; exit 1; }; \
   grep -h '^Recheck' $(2)/$(4)_check.log; \
   if [ "$$(cat $(3)/$(4)_markers.txt)" = 0 ]; then touch $(3)/done_recheck; else \
-  ROUTE_STEM=$(4) ROUTE_BLOCKAGES='$(6) $(4)_blockages.txt' $(1) run RUN_SCRIPT=$(ROOT)/scripts/route_changed.tcl RUN_LOG_NAME_STEM=$(4)_route > /dev/null \
+  ROUTE_STEM=$(4) ROUTE_BLOCKAGES='$(6) $(4)_blockages.txt' $(7) $(1) run RUN_SCRIPT=$(ROOT)/scripts/route_changed.tcl RUN_LOG_NAME_STEM=$(4)_route > /dev/null \
     || { grep -h 'ERROR\|^Error' $(2)/$(4)_route.log; exit 1; }; \
   grep -h '^Changed-net routing' $(2)/$(4)_route.log; \
   ROUTE_STEM=$(4) ROUTE_DETAILED=1 $(1) run RUN_SCRIPT=$(ROOT)/scripts/splice_fill.tcl RUN_LOG_NAME_STEM=$(4)_splice \

@@ -30,8 +30,13 @@ TOP_ROUTE_STAMP := $(TOP_WORK)/stamps/route-$(TOP_PLACE_HASH)
 # Slew and capacitance in percent, hold and setup in ps. Run f2 repaired the top with these slew and
 # capacitance margins to no miss on its extraction; its hold of +1.2 ps was too thin against sign-off.
 TOP_FIX_MARGINS := slew 20 cap 20 hold 8 setup 10
+# The router's session for the changed nets holds only the wires within 5 um of their guides (on the
+# whole top its first two passes took 12 of 25 minutes for 81 nets), and stops after its sixth pass:
+# the later stubborn-tile passes took 4 to 5 minutes each on markers against blockages that it cannot
+# clear, and the next recheck round finds what is left.
+TOP_FIX_ROUTE := ROUTE_WINDOW=5 ROUTE_ARGS='-droute_end_iter 5'
 TOP_FIX_STAMP := $(TOP_WORK)/stamps/fix-$(call hash,$(FIX_SCRIPTS) $(wildcard $(TOP_TIMING_VIEWS)),\
-  $(TOP_PLACE_HASH) $(TOP_FIX_MARGINS) $(FIX_RECHECK) $(words $(wildcard $(TOP_TIMING_VIEWS))))
+  $(TOP_PLACE_HASH) $(TOP_FIX_MARGINS) $(TOP_FIX_ROUTE) $(FIX_RECHECK) $(words $(wildcard $(TOP_TIMING_VIEWS))))
 TOP_LOGS := $(TOP_WORK)/logs/asap7/precoder_top/base
 
 .PHONY: top-synth top-place top
@@ -75,5 +80,5 @@ $(TOP_ROUTE_STAMP): | $(TOP_GRT_STAMP)
 # (scripts/fix_stage.tcl). make top ends with it.
 $(TOP_FIX_STAMP): | $(TOP_ROUTE_STAMP)
 	rm -f $(TOP_WORK)/stamps/fix-*
-	$(call fix_stage,$(TOP_FLOW),$(TOP_LOGS),$(TOP_RESULTS),$(TOP_FIX_MARGINS))
+	$(call fix_stage,$(TOP_FLOW),$(TOP_LOGS),$(TOP_RESULTS),$(TOP_FIX_MARGINS),$(TOP_FIX_ROUTE))
 	touch $@

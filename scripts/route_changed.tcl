@@ -29,6 +29,40 @@ foreach name [split [string trim [read $file]] "\n"] {
 }
 close $file
 
+# WINDOW
+# With ROUTE_WINDOW (um), held wires farther than that from every guide of the changed nets are left out
+# of this session: the router's first two passes visit the whole die, 12 of the top's 25 minutes for
+# 81 nets. Without it every held wire stays.
+set bin [ord::microns_to_dbu 10]
+set near [dict create]
+if {[info exists ::env(ROUTE_WINDOW)]} {
+  set reach [ord::microns_to_dbu $::env(ROUTE_WINDOW)]
+  set file [open $::env(RESULTS_DIR)/${::env(ROUTE_STEM)}_guides.txt]
+  while {[gets $file line] >= 0} {
+    lassign $line - - - x1 y1 x2 y2
+    for {set x [expr {($x1 - $reach) / $bin}]} {$x <= ($x2 + $reach) / $bin} {incr x} {
+      for {set y [expr {($y1 - $reach) / $bin}]} {$y <= ($y2 + $reach) / $bin} {incr y} {
+        dict set near "$x $y" 1
+      }
+    }
+  }
+  close $file
+}
+proc in_window {shape} {
+  global bin near
+  if {![dict size $near]} {
+    return 1
+  }
+  for {set x [expr {[$shape xMin] / $bin}]} {$x <= [$shape xMax] / $bin} {incr x} {
+    for {set y [expr {[$shape yMin] / $bin}]} {$y <= [$shape yMax] / $bin} {incr y} {
+      if {[dict exists $near "$x $y"]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # HELD NETS
 proc shape_via {shape} {
   set via [$shape getTechVia]
@@ -40,6 +74,7 @@ proc shape_via {shape} {
 
 set held 0
 set held_shapes 0
+set left_out 0
 set iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -54,6 +89,10 @@ foreach net [$block getNets] {
     while {[$iterator getNextPath $path]} {
       while {[$iterator getNextShape $path_shape]} {
         set shape [$path_shape cget -shape]
+        if {![in_window $shape]} {
+          incr left_out
+          continue
+        }
         if {[$shape isVia]} {
           lassign [$shape getViaXY] x y
           odb::dbSBox_create $special_wire [shape_via $shape] $x $y NONE
@@ -69,7 +108,7 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "Held nets: $held made special with $held_shapes shapes"
+puts "Held nets: $held made special with $held_shapes shapes, $left_out shapes outside the window left out"
 
 # GUIDES
 # The guides of the stage's incremental global route, with their via layers and pin flags
