@@ -395,3 +395,53 @@ changed the design are beside this file.
      - 
      - 
      - 
+   * - pfix4
+     - partition fix stage with halo-checked recheck columns
+       (:doc:`r24_recheck_convergence`)
+     - stopped in recheck round 2 (51 markers, 63 nets in round 1)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - rc1
+     - recheck rounds by hand on a copy of p5's partition: gcell size, one
+       net and a blockage a marker (:doc:`r24_recheck_convergence`)
+     - rounds 4 to 7
+     - 
+     - 
+     - 
+     - 
+     - 19, 17, 12, 4, 6 (checker)
+     - 
+   * - pfix5
+     - partition fix stage with converging recheck rounds
+       (:doc:`r24_recheck_convergence`)
+     - fix stage, 8 rounds, final report and GDS
+     - +0.027
+     - 0
+     - 
+     - 
+     - 46 to 0 (checker)
+     - 
+   * - tr1
+     - recheck rounds by hand on a copy of f3's top; router window
+       (:doc:`r24_recheck_convergence`)
+     - rounds 1 and 2
+     - 
+     - 
+     - 
+     - 
+     - 137, 27 (checker)
+     - 
+   * - k3
+     - top clock tree study: port registers balanced against their mean
+       (:doc:`r25_top_clock_study_k3`)
+     - tree and global routing on a copy of m1's placement
+     - -0.008
+     - 
+     - -0.005 (FF)
+     - 
+     - 
+     - 
