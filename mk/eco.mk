@@ -99,7 +99,7 @@ ECO_CHECK = ECO_CHECK_ODB=$(ECO_RESULTS)/$(1).odb ECO_FROZEN_ODB=$(ECO_RESULTS)/
   ECO_CHECK_RESIZED=$(ECO_RESULTS)/5_eco_resized.txt \
   $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/eco/layout/frozen_check.tcl RUN_LOG_NAME_STEM=7_eco_check_$(1)
 
-.PHONY: eco-layout eco-signoff
+.PHONY: eco-layout eco-finish eco-signoff
 
 # Detailed routing of the changed nets alone, in a session that holds every other wire
 ECO_ROUTE = ROUTE_STEM=5_eco ROUTE_ARGS='$(ECO_ROUTE_ARGS)' \
@@ -113,8 +113,9 @@ ECO_ROUTE = ROUTE_STEM=5_eco ROUTE_ARGS='$(ECO_ROUTE_ARGS)' \
 # held one (run e8: 19 markers, most against held M2 wires in the fence).
 ECO_RECHECK_ROUNDS ?= $(FIX_RECHECK_ROUNDS)
 eco_recheck_lists = 5_eco_nets.txt $(foreach round,$(wordlist 2,$(1),$(ECO_RECHECK_ROUNDS)),5_eco_r$(shell expr $(round) - 1)_nets.txt)
+eco_recheck_blockages = $(foreach round,$(wordlist 2,$(1),$(ECO_RECHECK_ROUNDS)),5_eco_r$(shell expr $(round) - 1)_blockages.txt)
 # One column at a time, because ECO_CORES threads and 12 GB are the ECO's share of the machine
-eco-layout: RECHECK_JOBS := 1
+eco-layout eco-finish: RECHECK_JOBS := 1
 
 # The ECO's netlist for sign-off: the frozen netlist with the output stage's module taken from the
 # stage's own synthesis
@@ -128,6 +129,24 @@ FNR == NR {
 $$0 ~ "^module " module "\\(" { printf "%s", stage; skip = 1; next }
 skip { if ($$0 == "endmodule") skip = 0; next }
 { print }
+endef
+
+# The recheck rounds, the report, GDS and the frozen check on the spliced database. make eco-finish
+# repeats them alone on a work folder that holds the splice.
+define ECO_FINISH
+rm -f $(ECO_RESULTS)/done_recheck
+$(if $(filter 0,$(ECO_DETAILED_ROUTE)),,$(foreach round,$(ECO_RECHECK_ROUNDS),$(call fix_recheck,$(ORFS_ECO),$(ECO_LOGS),$(ECO_RESULTS),5_eco_r$(round),$(call eco_recheck_lists,$(round)),$(call eco_recheck_blockages,$(round)))$(newline)))
+$(ORFS_ECO) do-6_report do-gds $(if $(filter 0,$(ECO_DETAILED_ROUTE)),SKIP_DETAILED_ROUTE=1)
+cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+$(call ECO_CHECK,6_final,$(ECO_PARASITICS)) > /dev/null \
+  || { grep -h '^FAIL\|ERROR\|^Error' $(ECO_LOGS)/7_eco_check_6_final.log; exit 1; }
+grep -h '^Frozen cells removed\|^Held nets\|^ECO ' $(ECO_LOGS)/7_eco_check_6_final.log
+ECO_CHECK_ODB=$(ECO_RESULTS)/6_final.odb ECO_FAULT_ODB=$(ECO_RESULTS)/eco_fault.odb \
+  ECO_STAGE_PATH=$(ECO_STAGE_PATH) openroad -no_init -exit -threads $(ECO_CORES) \
+  eco/layout/frozen_check_fault.tcl > $(ECO_LOGS)/7_eco_fault.log 2>&1
+if $(call ECO_CHECK,eco_fault,) > /dev/null; then \
+  echo "FAIL the frozen check passed a moved cell and a moved pin"; exit 1; fi
+grep -h '^FAIL' $(ECO_LOGS)/7_eco_check_eco_fault.log | sed 's/^FAIL/Self-test, expected: FAIL/'
 endef
 
 eco-layout: export ECO_SPLICE := $(ECO_SPLICE)
@@ -160,19 +179,10 @@ eco-layout: eco-patched
 	  $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/scripts/splice_fill.tcl RUN_LOG_NAME_STEM=5_eco_finish > /dev/null \
 	  || { grep -h 'ERROR\|^Error' $(ECO_LOGS)/5_eco_finish.log; exit 1; }
 	grep -h '^Splice' $(ECO_LOGS)/5_eco_finish.log || true
-	rm -f $(ECO_RESULTS)/done_recheck
-	$(if $(filter 0,$(ECO_DETAILED_ROUTE)),,$(foreach round,$(ECO_RECHECK_ROUNDS),$(call fix_recheck,$(ORFS_ECO),$(ECO_LOGS),$(ECO_RESULTS),5_eco_r$(round),$(call eco_recheck_lists,$(round)))$(newline)))
-	$(ORFS_ECO) do-6_report do-gds $(if $(filter 0,$(ECO_DETAILED_ROUTE)),SKIP_DETAILED_ROUTE=1)
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(call ECO_CHECK,6_final,$(ECO_PARASITICS)) > /dev/null \
-	  || { grep -h '^FAIL\|ERROR\|^Error' $(ECO_LOGS)/7_eco_check_6_final.log; exit 1; }
-	grep -h '^Frozen cells removed\|^Held nets\|^ECO ' $(ECO_LOGS)/7_eco_check_6_final.log
-	ECO_CHECK_ODB=$(ECO_RESULTS)/6_final.odb ECO_FAULT_ODB=$(ECO_RESULTS)/eco_fault.odb \
-	  ECO_STAGE_PATH=$(ECO_STAGE_PATH) openroad -no_init -exit -threads $(ECO_CORES) \
-	  eco/layout/frozen_check_fault.tcl > $(ECO_LOGS)/7_eco_fault.log 2>&1
-	if $(call ECO_CHECK,eco_fault,) > /dev/null; then \
-	  echo "FAIL the frozen check passed a moved cell and a moved pin"; exit 1; fi
-	grep -h '^FAIL' $(ECO_LOGS)/7_eco_check_eco_fault.log | sed 's/^FAIL/Self-test, expected: FAIL/'
+	$(ECO_FINISH)
+
+eco-finish:
+	$(ECO_FINISH)
 
 # ECO SIGN-OFF
 # The patched copy gives the RTL, the bench and the design file. The layout is the ECO's, and the frozen
