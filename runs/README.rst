@@ -445,3 +445,60 @@ changed the design are beside this file.
      - 
      - 
      - 
+   * - m2
+     - ``make signoff`` from a clean clone of ``4aab976``: pfix5's
+       partition, the top's fix stage on m1's routed top, sign-off at both
+       levels, the own scripts (:doc:`r26_make_signoff_m2`)
+     - partition sign-off FAIL on two stale pending rows only; top fix
+       stage converged (147 to 0 markers); top sign-off stopped for the
+       same reason
+     - +0.043 (top)
+     - 0
+     - 
+     - 
+     - 0 (partition sign-off)
+     - 
+   * - p6
+     - the partition's sign-off of pfix5 without the stale rows, clean
+       clone of ``f55234a`` (:doc:`r26_make_signoff_m2`)
+     - **SIGNOFF PASS**, 28 passed
+     - +0.027
+     - 0
+     - +0.003 (sign-off, FF)
+     - 
+     - 0 (sign-off)
+     - 
+   * - t8
+     - the top's sign-off of m2's top, clean clone of ``4d24b88``
+       (:doc:`r26_make_signoff_m2`)
+     - **SIGNOFF OPEN**, 28 passed; open: clocks (port skew 81.9 ps, clock
+       slew 121 ps)
+     - +0.043
+     - 0
+     - +0.005 (sign-off, FF)
+     - 
+     - 0 (sign-off routing)
+     - 
+   * - s8
+     - flat timing, clock check, scan shift and four-state simulation of
+       pfix5's partition and m2's top (:doc:`r26_make_signoff_m2`)
+     - flat hold at SS misses at one endpoint; clock window open; scan and
+       four-state pass
+     - +0.027
+     - 0
+     - -0.013 (flat, SS)
+     - 
+     - 
+     - 
+   * - e9, e10
+     - the ECO with recheck rounds, in-place driver sizing and nets over
+       new cells: e9 on p5's database, e10 on pfix5's
+       (:doc:`r20_partition_eco_layout`)
+     - e9: sign-off partial, routing and LVS fail (2 shorts); e10: layout, eight rounds (last 1
+       marker), frozen check passes, 0 slew; its sign-off runs
+     - +0.026 (e9)
+     - 0
+     - +0.003 (e9)
+     - 
+     - 16 and 2 shorts (e9 sign-off)
+     - 

@@ -181,3 +181,61 @@ long branch. 80 held nets have M1 to M3 shapes over a new cell, the held side
 of every marker inside the fence; routing them again, as the fix stage's
 recheck does, needs the frozen check to accept their changed wires by name.
 Neither was tried, and ``make eco-signoff`` was not run.
+
+e9: recheck rounds, nets over new cells and weak frozen drivers
+---------------------------------------------------------------
+
+The ECO now takes the fix stage's recheck rounds after its splice
+(:doc:`r24_recheck_convergence`), routes again the held nets whose M1 or M2
+wires cross a new or resized cell, and deals with weak frozen drivers: a
+frozen drive-1 cell more than 40 um from the fence grows in place to x3 or x2
+where the sites to its right are free; otherwise, for an inverter with a
+stronger cell on its input, the boundary cell becomes an INVx2 that reads
+that input. The project's frozen check accepts the changed wires of the nets
+that the ECO names and the in-place resizes that it lists, and still fails a
+moved frozen cell or pin (its self-test).
+
+e9 ran on a copy of p5's partition database (``make eco-layout ECO_CORES=3``,
+then ``make eco-finish ECO_RECHECK_ROUNDS="1 2"`` on the same splice, since
+the recheck scripts changed while it ran):
+
+* ``ECO layout: 1627 cells removed, 1931 cells added (58 by repair), 2277
+  nets rerouted``; 63 nets over new cells; ``_50124_``, ``_50128_``,
+  ``_50134_``, ``_50136_`` and ``_50138_`` resized in place to INVx3_SL,
+  ``_50132_`` and ``_50140_`` read through boundary inverters. The drive
+  sets the slew here: e8's INVx1 carried 31 fF, and a higher layer or a
+  wider rule would cut resistance, not capacitance.
+* Routing session: 2,277 nets, 0 markers, 2,694 s, 11.3 GB. Round 1: 111
+  markers on changed nets, 62 nets routed again; round 2: 30 markers, 16
+  nets. Round 2's routing was not rechecked.
+* 0 slew, capacitance and fanout violations (e8: 18 slew pins); setup
+  +25.8 ps, hold +2.9 ps, extracted; frozen check passes (0 frozen cells
+  moved, 5 resized in place by name, 69 held wires routed again by name).
+* ``make eco-signoff`` passed placement, size, structure, grid, design,
+  frozen, crossings, macros, parasitics, electrical, corners, slack, equiv,
+  bench, power, exceptions, clocks, constrained, sdc, coverage and ir, and
+  failed routing (16 markers and 2 shorts on M2, ``net1820`` to
+  ``u_engine.u_projector.np_y[14]`` and ``net4368`` to
+  ``u_engine.u_projector.out_imag[10]``, both from round 2) and lvs (the
+  same two shorts). The run ended before drc, rtl, gatesim, mutants and its
+  verdict, when the session that started it ended.
+
+e10: the ECO on the signed-off partition
+----------------------------------------
+
+``make eco-layout ECO_CORES=4`` from the clean clone of ``5822b0b`` on
+pfix5's database, which p6 signed off, with up to eight recheck rounds. Round
+1: ``115 markers on changed nets in 14 boxes, 63 signal nets to route
+again``; its routing ``63 changed nets, 0 unrouted, 8 violations, ... 916 s,
+peak memory 9.1 GB``. The rounds read 115, 30 (round 2), 8, 7, 6, 8, 1 and
+1 markers on changed nets; the last round's routing was not rechecked.
+
+* ``ECO u_engine.u_projector.u_output_stage: 1627 cells removed, 1931 cells
+  added, 2277 nets rerouted, worst setup 25.9 ps (stage 268.6), worst hold
+  2.9 ps (stage 6.2), extracted, 0 frozen cells moved, 0 frozen cells
+  removed``; ``Held nets: 76789 keep their pins, ... 72 wires routed again
+  by name, 0 other wires changed``; the self-test fails on a moved pin and a
+  moved cell, as it must.
+* Final report: setup +25.86 ps, 0 slew and 0 capacitance violations.
+* ``make eco-signoff`` on e10 was started at 23:05 and had not ended when
+  this record was written.

@@ -1,28 +1,28 @@
 name,figure,value
 precoder_partition,bench_slot_cycles,49442
-precoder_partition,cell_area_um2,12051.3
+precoder_partition,cell_area_um2,12054.4
 precoder_partition,core_area_um2,30801.8
 precoder_partition,die_area_um2,32338.9
 precoder_partition,excepted_endpoints,0
 precoder_partition,exceptions,4
-precoder_partition,hold_slack_ns,-0.002703
+precoder_partition,hold_slack_ns,0.002656
 precoder_partition,period_ns,1.25
-precoder_partition,power_mw,48.7837
-precoder_partition,setup_slack_ns,0.027468
+precoder_partition,power_mw,48.7845
+precoder_partition,setup_slack_ns,0.027475
 precoder_partition,synth_cells,69507
 precoder_partition,timed_endpoints,60587
-precoder_partition,wire_length_um,504162
+precoder_partition,wire_length_um,504190
 precoder_top,bench_slot_cycles,49442
-precoder_top,cell_area_um2,4989.8
+precoder_top,cell_area_um2,5003.32
 precoder_top,core_area_um2,299108
 precoder_top,die_area_um2,311255
 precoder_top,excepted_endpoints,332
 precoder_top,exceptions,16
-precoder_top,hold_slack_ns,-0.009557
+precoder_top,hold_slack_ns,0.0047
 precoder_top,max_delays_ns,1.25
 precoder_top,period_ns,1.25
-precoder_top,power_mw,393.903
-precoder_top,setup_slack_ns,0.051139
+precoder_top,power_mw,393.907
+precoder_top,setup_slack_ns,0.042631
 precoder_top,synth_cells,28287
 precoder_top,timed_endpoints,29076
-precoder_top,wire_length_um,619146
+precoder_top,wire_length_um,619188
