@@ -311,17 +311,17 @@ eight placements.
      - value
      - run
    * - partition alone on its budgets, worst setup at SS and hold at FF
-     - +27.5 ps and -2.7 ps (6 internal scan inputs)
-     - sign-off of the partition in m1 (s6's database)
+     - +27.5 ps and +2.7 ps
+     - sign-off of the partition, run p6 (pfix5's database)
    * - partition's port register skew
      - 16 ps
-     - sign-off of the partition in m1 (s6's database)
+     - run p6
    * - top alone, worst setup at SS and hold at FF
-     - +51.1 ps and -9.6 ps (2 scan inputs inside the spine)
-     - sign-off of the top in m1
+     - +42.6 ps and +4.7 ps
+     - sign-off of the top, run t8 (m2's top)
    * - paths across the partition boundary, both levels flat, ``func``
-     - setup +53.7 ps at SS, hold +19.3 ps at FF
-     - ``make flat-timing`` on m1
+     - setup +47.6 ps at SS, hold +19.1 ps at FF and +29.4 ps at SS
+     - ``make flat-timing`` in m2 (s8)
 
 Power
 -----
@@ -463,7 +463,7 @@ parasitics, setup and hold at SS and hold at FF, in both modes, with 5% OCV and
 partition boundary. Every loaded driver of both levels was annotated (8,723
 unloaded drivers were not), and clocks were propagated.
 
-.. list-table:: ``make flat-timing`` on m1
+.. list-table:: ``make flat-timing`` in m2 (s8): pfix5's partition, m2's top
    :header-rows: 1
    :widths: 16 22 22 22 18
 
@@ -473,88 +473,44 @@ unloaded drivers were not), and clocks were propagated.
      - across the boundary, setup and hold
      - status
    * - ``func``, SS
-     - +19.4 ps
-     - -1.9 ps, 1
-     - +53.7 ps and +30.9 ps
+     - +27.5 ps
+     - -12.9 ps, 1
+     - +47.6 ps and +29.4 ps
      - fail
    * - ``func``, FF
      - 
-     - -9.6 ps, 37 (TNS -50.7 ps)
-     - hold +19.3 ps
-     - fail
-   * - ``shift``, SS
-     - +863.1 ps
-     - +1.8 ps
-     - +4,550 ps and +35.5 ps
+     - +2.6 ps
+     - hold +19.1 ps
      - pass
+   * - ``shift``, SS
+     - +864.8 ps
+     - -8.5 ps, 1
+     - +4,551 ps and +35.2 ps
+     - fail
    * - ``shift``, FF
      - 
-     - -0.2 ps, 8 (TNS -1.6 ps)
-     - hold +19.3 ps
-     - fail
+     - +3.3 ps
+     - hold +19.1 ps
+     - pass
 
-Setup is met in every mode, with the worst path at the ``s_axis_wgt_tready``
-output, and the boundary paths meet setup and hold in every mode and corner.
-The hold misses in ``func`` are at scan inputs. At FF two are in the spine (a
-register address at -9.6 ps and an egress slice at -8.1 ps), and the others
-that the report lists are registers of the Ritz stage inside the partitions
-(-2.7 ps at worst). At SS the one miss is a weight port register (-1.9 ps). The
-eight misses in ``shift`` at FF are one address pin of the second covariance
-SRAM in each partition, so they rest on the SRAM's typical view and are an
-estimate.
+Setup is met in every mode, and the boundary paths meet setup and hold in
+every mode and corner. The one hold miss, in both modes at SS, is the scan
+input ``scan_in[7]`` to ``u_weight_ingress.port_data[23]/SI`` at the top. The
+top alone reads +30.2 ps on that path (run t8): the port budgets count from
+the mean clock arrival at the registers, which lies 40 ps earlier when the
+partitions' registers count, and this register is clocked 204 ps after that
+flat mean. Chip integration that drives ``scan_in[7]`` with less than 13 ps of
+hold margin at SS against the mean arrival would need it.
 
 Sign-off state
 --------------
 
-``signoff`` gives ``SIGNOFF OPEN`` at both levels: every check that fails
-stands on the pending list. For the partition this is m1 on s6's database. The
-top's sign-off in m1 gave ``SIGNOFF FAIL`` only because five pending rows of an
-earlier run (structure, macros, ir, drc and lvs) had nothing left under them.
-With those rows removed, the same databases give ``SIGNOFF OPEN`` (run m1b, 25
-checks passed) with the same figures. The table gives every check that does
-not pass, and the layout and structure checks beside them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 41 41
-
-   * - check
-     - partition, m1 (s6's database)
-     - top, m1 and m1b
-   * - slack
-     - hold -2.7 ps at FF on 6 of 30,130 endpoints, scan inputs
-     - hold -9.6 ps at FF on 2 of 14,348 endpoints, scan inputs in the spine;
-       setup +51.1 ps at SS
-   * - electrical
-     - 4 pins over the 0.32 ns slew limit at SS, worst 0.325 ns
-     - 77 pins over at SS, worst 0.423 ns (58 at FF, 39 at TT)
-   * - clocks
-     - pass
-     - port register skew 78.5 ps at SS on 137 of 427 port registers (65.5 ps
-       at FF, 63.7 ps at TT) against 62.5 ps, clock slew 121 ps at TT on 23
-       pins against 60 ps
-   * - levels
-     - not applicable
-     - open, because the partition's own sign-off is open
-   * - ir
-     - pass
-     - pass (see `Power`_)
-   * - drc
-     - pass
-     - pass, 0 judged markers
-   * - lvs
-     - pass
-     - pass, with the partitions' tap cells counted in the merged GDS
-   * - macros
-     - pass
-     - pass
-   * - structure
-     - pass
-     - pass, with the 11 unread APB inputs listed (see :doc:`interface`, Known
-       weaknesses)
-   * - gatesim, power
-     - pass
-     - pass
+The partition is ``SIGNOFF PASS`` (run p6, 28 checks, on pfix5's database).
+The top is ``SIGNOFF OPEN`` (run t8, 28 checks passed): its clock check stands
+on the pending list with port register skew 81.9 ps at SS on 137 of 427 port
+registers (63.4 ps at TT, 64.6 ps at FF) against 62.5 ps, and clock slew
+121 ps at TT on 23 pins against 60 ps. Slack, electrical, routing, DRC, LVS,
+IR, power, levels and the rest pass at both levels (``runs/r26_make_signoff_m2.rst``).
 
 Both checks of the layout have limits of their own. DRC runs its deck on a
 sample of windows (69 of the partition's 342 and 632 of the top's 3,159), and
