@@ -502,3 +502,13 @@ changed the design are beside this file.
      - 
      - 16 and 2 shorts (e9 sign-off)
      - 
+   * - ci8
+     - ``.ci/run`` from a clean clone of ``4d24b88``, empty HOME, beside the
+       top's sign-off t8 and the ECO e10
+     - CI, 14 of 14 parts pass in 1,227 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
