@@ -82,9 +82,9 @@ the top as a netlist with its parasitics.
 State of the hand-off:
 
 * ``make handoff-frozen HANDOFF_BUILD=0`` has collected the frozen design:
-  the partition of s6 with its views, and the top and flat timing of m1, 17
-  files in all with their sizes and checksums in the ``MANIFEST``. Its flat
-  timing fails on hold in three of its four runs (see `Flat timing`_), and is
+  the partition of pfix5 with its views, and the top and flat timing of m2,
+  17 files in all with their sizes and checksums in the ``MANIFEST``. Its
+  flat timing fails on hold at SS in both modes (see `Flat timing`_), and is
   handed over with its report.
 * The ECO design has no hand-off. The layout ECO runs to the end on s6's
   routed database, routing only the changed nets with every other wire held
