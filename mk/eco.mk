@@ -189,6 +189,9 @@ eco-finish:
 # database is the start that [frozen] compares it with.
 ECO_SIGNOFF_JOBS ?= 3
 
+# The run records its figures in the copy's runs/signoff.csv, which comes back to the checkout for its
+# commit, since sign-off's record check reads the committed row.
 eco-signoff: eco-src
-	cd $(ECO_SRC) && signoff run signoff/precoder_partition_eco.toml -D work=$(ECO_RESULTS) \
-	  -D frozen_work=$(ECO_FROZEN_RESULTS) -j $(ECO_SIGNOFF_JOBS) --out $(BUILD)/eco/signoff
+	status=0; cd $(ECO_SRC) && signoff run signoff/precoder_partition_eco.toml -D work=$(ECO_RESULTS) \
+	  -D frozen_work=$(ECO_FROZEN_RESULTS) -j $(ECO_SIGNOFF_JOBS) --record --out $(BUILD)/eco/signoff \
+	  || status=$$?; cp $(ECO_SRC)/runs/signoff.csv $(ROOT)/runs/signoff.csv; exit $$status
