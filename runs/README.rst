@@ -495,7 +495,8 @@ changed the design are beside this file.
        new cells: e9 on p5's database, e10 on pfix5's
        (:doc:`r20_partition_eco_layout`)
      - e9: sign-off partial, routing and LVS fail (2 shorts); e10: layout, eight rounds (last 1
-       marker), frozen check passes, 0 slew; its sign-off runs
+       marker), frozen check passes, 0 slew; sign-off FAIL on 1 routing
+       marker and the missing record row, 27 passed
      - +0.026 (e9)
      - 0
      - +0.003 (e9)

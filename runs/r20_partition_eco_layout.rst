@@ -237,5 +237,16 @@ peak memory 9.1 GB``. The rounds read 115, 30 (round 2), 8, 7, 6, 8, 1 and
   by name, 0 other wires changed``; the self-test fails on a moved pin and a
   moved cell, as it must.
 * Final report: setup +25.86 ps, 0 slew and 0 capacitance violations.
-* ``make eco-signoff`` on e10 was started at 23:05 and had not ended when
-  this record was written.
+* ``make eco-signoff ECO_SIGNOFF_JOBS=6`` on e10 (e10s, 2,550 s):
+  ``SIGNOFF FAIL precoder_partition_eco (not signed off): 27 passed; failed:
+  routing, record; not applicable: lock, antenna, rebuilt, levels, faults``.
+  Frozen, LVS, DRC, slack, electrical, equivalence, bench, coverage, mutants
+  and the rest pass. Routing: one corner-spacing marker on M2, ``_46640_``
+  and ``net3476`` at 172.649 110.529 um, the place where e9's rounds also
+  met their own blockages; round 8 routed that net again without a check
+  after it. Record: ``runs/signoff.csv has no row for
+  precoder_partition_eco``; the target now runs with ``--record`` and brings
+  the row back to the checkout. Lock is not applicable because the run reads
+  the patched copy under ``build/eco/src``, beside which the locked files do
+  not lie; the ECO's configuration includes the partition's limits file,
+  which the partition's own runs compare with the lock.
