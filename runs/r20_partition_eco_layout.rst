@@ -250,3 +250,13 @@ peak memory 9.1 GB``. The rounds read 115, 30 (round 2), 8, 7, 6, 8, 1 and
   the patched copy under ``build/eco/src``, beside which the locked files do
   not lie; the ECO's configuration includes the partition's limits file,
   which the partition's own runs compare with the lock.
+* Rounds 9 and 10 by hand on e10's work folder after e10s (the make's
+  commands, lists and blockages of rounds 1 to 8, then 1 to 9): each check
+  read the same one marker, ``Corner Spacing`` on M2 at (172.648, 110.520)
+  to (172.651, 110.538) um, between pins C (``net3476``) and B
+  (``_46640_``) of the OA211x2 ``_88765_``, and routed one of the two nets
+  again in turn (the second by the rule for a marker on an earlier
+  blockage). It sits between two pins of one cell, so routing either net
+  again does not move it; the blockage over it only crowds their access.
+  The spliced ``6_1_fill.odb`` of that folder now holds rounds 9 and 10,
+  and its ``6_final.odb`` is still e10's.
