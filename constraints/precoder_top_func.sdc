@@ -52,19 +52,25 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set bus [at_mean_arrival pclk]
+# The top alone takes the mean over its own registers; across both levels the partitions' registers
+# count too, and that mean lay 40 ps earlier at SS (run s8: a scan input held +30.2 ps at the top and
+# -12.9 ps flat). In the flow only, the core inputs' earliest arrival is 50 ps before the top's mean,
+# the 40 ps measured and 10 ps spare, at both corners (the flow has one SDC for both). Sign-off reads
+# the budgets as they are.
+set core_min_delay [expr {[info exists ::env(PRC_FLOW)] ? -50 : 0}]
 
 # Weights in, projected weights out
 set weight_inputs [get_ports {s_axis_wgt_tdata[*] s_axis_wgt_tvalid s_axis_wgt_tlast s_axis_wgt_tuser[*] m_axis_prj_tready}]
 set weight_outputs [get_ports {s_axis_wgt_tready m_axis_prj_tdata[*] m_axis_prj_tvalid m_axis_prj_tlast m_axis_prj_tuser[*]}]
 set_input_delay {*}$core -max 500 $weight_inputs
-set_input_delay {*}$core -min 0 $weight_inputs
+set_input_delay {*}$core -min $core_min_delay $weight_inputs
 set_output_delay {*}$core -max 560 $weight_outputs
 set_output_delay {*}$core -min 0 $weight_outputs
 
 # Snapshots
 set snapshot_inputs [get_ports {s_axis_snp_tdata[*] s_axis_snp_tvalid s_axis_snp_tlast s_axis_snp_tuser[*]}]
 set_input_delay {*}$core -max 680 $snapshot_inputs
-set_input_delay {*}$core -min 0 $snapshot_inputs
+set_input_delay {*}$core -min $core_min_delay $snapshot_inputs
 set_output_delay {*}$core -max 560 [get_ports s_axis_snp_tready]
 set_output_delay {*}$core -min 0 [get_ports s_axis_snp_tready]
 
@@ -81,7 +87,7 @@ set_output_delay {*}$bus -min 0 $apb_outputs
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core -max 500 $core_scan_inputs
-set_input_delay {*}$core -min 0 $core_scan_inputs
+set_input_delay {*}$core -min $core_min_delay $core_scan_inputs
 set_output_delay {*}$core -max 500 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_input_delay {*}$bus -max 4000 [get_ports {scan_in[8]}]

@@ -83,6 +83,10 @@ export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export CLOCK_REPEATER_SPACING = 60
 export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
 export CLOCK_DELAY_STAGES = 8
+# A gate's registers beyond this distance from the rest get a copy of the gate (CTS PRE).
+export CLOCK_GATE_REACH = 100
+# Port registers get a buffer of their own ahead of them when their leaf is early (CTS POST).
+export CLOCK_PORT_BUFFER = BUFx8_ASAP7_75t_SL
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export PRE_CTS_TCL = $(TOP_HOOKS)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_HOOKS)/cts_post.tcl

@@ -81,6 +81,208 @@ foreach column {0 1 2 3} {
 }
 estimate_parasitics -placement
 
+# PORT REGISTERS AGAINST THEIR MEAN
+# Port budgets count from the port registers' mean arrival, and each port register must be clocked within
+# 5% of the period of it. The column trims follow all of a column's registers, so the port registers keep
+# the offsets of their own branches (run m1: snapshot ingress 72 ps early, egress output 63 ps late behind
+# its clock gate). Late clock gates take their clock one tree level nearer the root at a time, then early
+# leaves get whole delay stages in front of their port registers, each step by measured arrival.
+set port_registers {}
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {[string match scan_* $name] || $name in {clk pclk test_mode}} {
+    continue
+  }
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    lappend port_registers [file dirname [get_full_name $pin]]
+  }
+}
+foreach port [get_ports -filter "direction == output"] {
+  if {[string match scan_* [get_full_name $port]]} {
+    continue
+  }
+  foreach pin [get_fanin -to $port -startpoints_only -flat] {
+    lappend port_registers [file dirname [get_full_name $pin]]
+  }
+}
+set port_pins {}
+foreach name [lsort -unique $port_registers] {
+  set pin [get_pins -quiet $name/CLK]
+  if {$pin eq "" || [string match ICG* [get_property [get_cells $name] ref_name]]} {
+    continue
+  }
+  if {"clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+    lappend port_pins [get_full_name $pin]
+  }
+}
+
+proc clock_driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return $other
+    }
+  }
+  return "NULL"
+}
+
+proc port_groups {pins} {
+  set groups [dict create]
+  foreach name $pins {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    dict lappend groups [[$iterm getNet] getName] $name
+  }
+  return $groups
+}
+
+proc port_report {label pins} {
+  set limit [expr {0.05 * [get_property [get_clocks clk] period]}]
+  set mean [mean_arrival $pins]
+  set worst 0.0
+  set over 0
+  foreach name $pins {
+    set offset [expr {[get_property [get_pins $name] arrival_max_rise] - $mean}]
+    set worst [expr {max($worst, abs($offset))}]
+    if {abs($offset) > $limit} {
+      incr over
+    }
+  }
+  puts [format "Port registers %s: %d, mean %.1f ps, worst %.1f ps from it, %d over %.1f ps" $label \
+    [llength $pins] $mean $worst $over $limit]
+}
+# Arrivals are read on global routes with the routing stage's layer adjustments. On placement estimates
+# the egress gate, once on the column tap, read 66 ps later than on global routes, and a balance made
+# there left the egress output registers 83 ps early (run k3).
+source [file join [file dirname [info script]] route_pre.tcl]
+global_route -allow_congestion
+estimate_parasitics -global_routing
+port_report "after the trim" $port_pins
+
+# Gates behind which port registers sit, found up the tree from each register
+set gate_pins [dict create]
+foreach name $port_pins {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  for {set level 0} {$level < 12} {incr level} {
+    set driver [clock_driver $iterm]
+    if {$driver eq "NULL" || [string match clock_* [[$driver getInst] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      dict lappend gate_pins [$inst getName] $name
+      break
+    }
+    set iterm [$inst findITerm A]
+  }
+}
+
+# LATE CLOCK GATES
+# A gate moves up one level of the tree above it while its port registers' mean stays more than half a
+# delay stage after the mean of all port registers. It goes no higher than its column tap's net, which
+# also clocks the column's two partitions.
+set half_stage [expr {0.5 * $stage_delay}]
+dict for {gate pins} $gate_pins {
+  set clock_pin [[[ord::get_db_block] findInst $gate] findITerm CLK]
+  for {set lift 0} {$lift < 8} {incr lift} {
+    set lateness [expr {[mean_arrival $pins] - [mean_arrival $port_pins]}]
+    set driver [clock_driver $clock_pin]
+    if {$lateness < $half_stage || $driver eq "NULL"} {
+      break
+    }
+    set above [[$driver getInst] findITerm A]
+    if {$above eq "NULL" || [string match clock_column_* [[$driver getInst] getName]]} {
+      break
+    }
+    set old_net [$clock_pin getNet]
+    global_route -start_incremental
+    $clock_pin disconnect
+    $clock_pin connect [$above getNet]
+    # A buffer left without loads goes with its net
+    set loads 0
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      set orphan [$driver getInst]
+      $above disconnect
+      odb::dbInst_destroy $orphan
+      odb::dbNet_destroy $old_net
+    }
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    puts [format "Clock gate %s: %.0f ps late, clocked from %s" $gate $lateness [[$above getNet] getName]]
+  }
+}
+
+# A gate that reached its column's tap gets a CLOCK_TRUNK_BUFFER of its own beside the tap's driver. On the
+# tap's net itself, its wire (260 um to the egress output gate) loaded the column's two partitions: 80 ps
+# of slew at u_partition_6/clk and those partitions 18 ps later than the other columns (run k3).
+set feeds 0
+dict for {gate pins} $gate_pins {
+  set driver [clock_driver [[[ord::get_db_block] findInst $gate] findITerm CLK]]
+  if {$driver eq "NULL" || ![string match clock_column_* [[$driver getInst] getName]]} {
+    continue
+  }
+  estimate_parasitics -placement
+  set feed clock_gate_feed_$feeds
+  incr feeds
+  set gate_clock [get_pins $gate/CLK]
+  insert_buffer -buffer_cell $::env(CLOCK_TRUNK_BUFFER) -net [get_nets -of_objects $gate_clock] \
+    -load_pins $gate_clock -buffer_name $feed
+  lassign [[$driver getInst] getLocation] x y
+  set inst [[ord::get_db_block] findInst $feed]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts "Clock gate $gate: fed by $feed beside [[$driver getInst] getName]"
+}
+if {$feeds > 0} {
+  detailed_placement
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
+port_report "after the gates" $port_pins
+
+# EARLY LEAVES
+# Each leaf's port registers get a stage of CLOCK_PORT_BUFFER of their own, with CLOCK_DELAY_BUFFER stages
+# ahead of it, while their mean is more than half a stage before the mean of all port registers.
+set port_buffer $::env(CLOCK_PORT_BUFFER)
+set added 0
+for {set round 0} {$round < 8} {incr round} {
+  set groups [port_groups $port_pins]
+  set mean [mean_arrival $port_pins]
+  set early {}
+  dict for {net pins} $groups {
+    if {[mean_arrival $pins] < $mean - $half_stage} {
+      lappend early $pins
+    }
+  }
+  if {[llength $early] == 0} {
+    break
+  }
+  # insert_buffer needs placement parasitics, so each round routes again in full
+  estimate_parasitics -placement
+  foreach pins $early {
+    set driver [clock_driver [sta::sta_to_db_pin [get_pins [lindex $pins 0]]]]
+    set name clock_port_$added
+    incr added
+    if {[string match clock_port_* [[$driver getInst] getName]]} {
+      set input [get_pins [[$driver getInst] getName]/A]
+      insert_buffer -buffer_cell $chain_buffer -net [get_nets -of_objects $input] -load_pins $input \
+        -buffer_name $name
+    } else {
+      insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_pins [lindex $pins 0]]] \
+        -load_pins [get_pins $pins] -buffer_name $name
+    }
+  }
+  detailed_placement
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  puts [format "Port leaves round %d: %d delay stages added" $round [llength $early]]
+}
+port_report "after the leaves" $port_pins
+estimate_parasitics -placement
+
 # LATENCY WINDOW
 set all_registers {}
 foreach column {0 1 2 3} {

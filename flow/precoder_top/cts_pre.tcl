@@ -2,12 +2,74 @@
 # The trunk and the branches run on M5 and above, so M5 is a closer estimate than the platform's.
 set_wire_rc -clock -layer M5
 
+# CLOCK GATE COPIES FOR FAR REGISTERS
+# Placement can draw a few of a gate's registers far from the rest toward the logic they feed (the last
+# bits of egress column 3 sat 280 um west of their 136 neighbors, run m1), and one tree then spans both
+# and the far branch misses the clock slew limit. Registers more than CLOCK_GATE_REACH from the median
+# of their gate's registers move to a copy of the gate among them, which takes its clock from the column
+# where it stands and the same enable.
+set block [ord::get_db_block]
+set reach [ord::microns_to_dbu $::env(CLOCK_GATE_REACH)]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set median_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set median_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  set far {}
+  foreach load $loads {
+    lassign $load iterm x y
+    if {abs($x - $median_x) + abs($y - $median_y) > $reach} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy"]
+  foreach pin {ENA SE} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      [$copy findITerm $pin] connect $net
+    }
+  }
+  [$copy findITerm CLK] connect [[$inst findITerm CLK] getNet]
+  set copy_net [odb::dbNet_create $block "[$gated getName]_copy"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm GCLK] connect $copy_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation $median_x $median_y
+  $copy setPlacementStatus PLACED
+  puts [format "Clock gate %s: %d of %d registers beyond reach, on %s" [$inst getName] \
+    [llength $far] [llength $loads] [$copy getName]]
+}
+
 # CLOCK GATES AMONG THEIR REGISTERS
 # Placement left some gates far from the registers they clock (an egress gate 280 um from its 137 flops,
 # run t5), and the gates stay where they are through the tree. Each gate moves to the middle of its
 # registers, so that its enable travels instead of its clock.
 global clock_plan
-set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
