@@ -215,26 +215,66 @@ dict for {gate pins} $gate_pins {
   }
 }
 
-# A gate that reached its column's tap gets a CLOCK_TRUNK_BUFFER of its own beside the tap's driver. On the
-# tap's net itself, its wire (260 um to the egress output gate) loaded the column's two partitions: 80 ps
-# of slew at u_partition_6/clk and those partitions 18 ps later than the other columns (run k3).
+# A gate that reached its column's tap gets a chain of CLOCK_TRUNK_BUFFERs of its own, from beside the
+# tap's driver to the gate, one each CLOCK_REPEATER_SPACING along a path through the channels. On the
+# tap's net itself, its wire (260 um to the egress output gate) loaded the column's two partitions (80 ps
+# of slew at u_partition_6/clk, those partitions 18 ps later than the other columns) and reached the gate
+# with 271 ps of slew (run k3).
+proc inside_block {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set spacing [ord::microns_to_dbu $::env(CLOCK_REPEATER_SPACING)]
 set feeds 0
 dict for {gate pins} $gate_pins {
-  set driver [clock_driver [[[ord::get_db_block] findInst $gate] findITerm CLK]]
+  set gate_inst [[ord::get_db_block] findInst $gate]
+  set driver [clock_driver [$gate_inst findITerm CLK]]
   if {$driver eq "NULL" || ![string match clock_column_* [[$driver getInst] getName]]} {
     continue
   }
+  lassign [[$driver getInst] getLocation] tap_x tap_y
+  lassign [$gate_inst getLocation] gate_x gate_y
+  # The path turns at the corner that lies outside the partitions.
+  if {![inside_block $gate_x $tap_y]} {
+    set path [list $tap_x $tap_y $gate_x $tap_y $gate_x $gate_y]
+  } else {
+    set path [list $tap_x $tap_y $tap_x $gate_y $gate_x $gate_y]
+  }
+  lassign $path x0 y0 x1 y1 x2 y2
+  set first [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set length [expr {$first + abs($x2 - $x1) + abs($y2 - $y1)}]
   estimate_parasitics -placement
-  set feed clock_gate_feed_$feeds
-  incr feeds
   set gate_clock [get_pins $gate/CLK]
-  insert_buffer -buffer_cell $::env(CLOCK_TRUNK_BUFFER) -net [get_nets -of_objects $gate_clock] \
-    -load_pins $gate_clock -buffer_name $feed
-  lassign [[$driver getInst] getLocation] x y
-  set inst [[ord::get_db_block] findInst $feed]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  puts "Clock gate $gate: fed by $feed beside [[$driver getInst] getName]"
+  set count 0
+  for {set distance 0} {$distance == 0 || $distance < $length - $spacing / 2} {incr distance $spacing} {
+    if {$distance <= $first} {
+      set fraction [expr {$first ? double($distance) / $first : 0.0}]
+      set x [expr {round($x0 + ($x1 - $x0) * $fraction)}]
+      set y [expr {round($y0 + ($y1 - $y0) * $fraction)}]
+    } else {
+      set fraction [expr {double($distance - $first) / ($length - $first)}]
+      set x [expr {round($x1 + ($x2 - $x1) * $fraction)}]
+      set y [expr {round($y1 + ($y2 - $y1) * $fraction)}]
+    }
+    set feed clock_gate_feed_${feeds}_$count
+    insert_buffer -buffer_cell $::env(CLOCK_TRUNK_BUFFER) -net [get_nets -of_objects $gate_clock] \
+      -load_pins $gate_clock -buffer_name $feed
+    # insert_buffer appends a number to the name given: the new buffer is the gate's driver.
+    set inst [[clock_driver [$gate_inst findITerm CLK]] getInst]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr count
+  }
+  puts [format "Clock gate %s: fed by %d buffers over %.0f um from %s" $gate $count \
+    [ord::dbu_to_microns $length] [[$driver getInst] getName]]
+  incr feeds
 }
 if {$feeds > 0} {
   detailed_placement
