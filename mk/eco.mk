@@ -95,11 +95,11 @@ ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PARTITIO
 # place are listed in 5_eco_resized.txt.
 ECO_CHECK = ECO_CHECK_ODB=$(ECO_RESULTS)/$(1).odb ECO_FROZEN_ODB=$(ECO_RESULTS)/eco_frozen.odb \
   ECO_CHECK_SDC=$(ECO_RESULTS)/6_final.sdc ECO_CHECK_PARASITICS=$(2) ECO_STAGE_PATH=$(ECO_STAGE_PATH) \
-  ECO_CHECK_NET_FILES="$$(ls $(ECO_RESULTS)/5_eco_nets.txt $(ECO_RESULTS)/5_eco_r*_nets.txt 2> /dev/null)" \
+  ECO_CHECK_NET_FILES="$$(ls $(ECO_RESULTS)/5_eco_nets.txt $(ECO_RESULTS)/5_eco_r*_nets.txt $(ECO_RESULTS)/5_eco_pair_nets.txt 2> /dev/null)" \
   ECO_CHECK_RESIZED=$(ECO_RESULTS)/5_eco_resized.txt \
   $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/eco/layout/frozen_check.tcl RUN_LOG_NAME_STEM=7_eco_check_$(1)
 
-.PHONY: eco-layout eco-finish eco-signoff
+.PHONY: eco-layout eco-finish eco-pair eco-signoff
 
 # Detailed routing of the changed nets alone, in a session that holds every other wire
 ECO_ROUTE = ROUTE_STEM=5_eco ROUTE_ARGS='$(ECO_ROUTE_ARGS)' \
@@ -131,11 +131,37 @@ skip { if ($$0 == "endmodule") skip = 0; next }
 { print }
 endef
 
-# The recheck rounds, the report, GDS and the frozen check on the spliced database. make eco-finish
-# repeats them alone on a work folder that holds the splice.
-define ECO_FINISH
-rm -f $(ECO_RESULTS)/done_recheck
-$(if $(filter 0,$(ECO_DETAILED_ROUTE)),,$(foreach round,$(ECO_RECHECK_ROUNDS),$(call fix_recheck,$(ORFS_ECO),$(ECO_LOGS),$(ECO_RESULTS),5_eco_r$(round),$(call eco_recheck_lists,$(round)),$(call eco_recheck_blockages,$(round)))$(newline)))
+# PAIR ROUND
+# Markers left after the rounds lose both their nets' wires, which are routed together without blockages
+# (eco/layout/pair_route.tcl), and a last check counts what remains for sign-off to judge. Its lists are
+# every round's that the work folder holds, rounds by hand included.
+ECO_PAIR_CHECK = RECHECK_STEM=$(1) RECHECK_NET_FILES="$$(cd $(ECO_RESULTS) && ls -v 5_eco_nets.txt 5_eco_r*_nets.txt $(2))" \
+  RECHECK_BLOCKAGE_FILES="$$(cd $(ECO_RESULTS) && ls -v 5_eco_r*_blockages.txt)" RECHECK_TILE=$(RECHECK_TILE) \
+  RECHECK_ROWS=$(RECHECK_ROWS) RECHECK_HALO=$(RECHECK_HALO) RECHECK_GCELL=$(RECHECK_GCELL) RECHECK_JOBS=$(RECHECK_JOBS) \
+  $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/scripts/route_recheck.tcl RUN_LOG_NAME_STEM=$(1)_check > /dev/null \
+  || { grep -h 'ERROR\|^Error' $(ECO_LOGS)/$(1)_check.log; exit 1; }; \
+  grep -h '^Recheck' $(ECO_LOGS)/$(1)_check.log
+
+define ECO_PAIR
+if [ ! -f $(ECO_RESULTS)/done_recheck ]; then \
+  $(call ECO_PAIR_CHECK,5_eco_pair,); \
+  if [ "$$(cat $(ECO_RESULTS)/5_eco_pair_markers.txt)" = 0 ]; then touch $(ECO_RESULTS)/done_recheck; else \
+  ROUTE_STEM=5_eco_pair $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/eco/layout/pair_route.tcl RUN_LOG_NAME_STEM=5_eco_pair_nets \
+    > /dev/null || { grep -h 'ERROR\|^Error' $(ECO_LOGS)/5_eco_pair_nets.log; exit 1; }; \
+  grep -h '^Pair round' $(ECO_LOGS)/5_eco_pair_nets.log; \
+  ROUTE_STEM=5_eco_pair ROUTE_ARGS='$(ECO_ROUTE_ARGS)' $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/scripts/route_changed.tcl \
+    RUN_LOG_NAME_STEM=5_eco_pair_route > /dev/null || { grep -h 'ERROR\|^Error' $(ECO_LOGS)/5_eco_pair_route.log; exit 1; }; \
+  grep -h '^Changed-net routing' $(ECO_LOGS)/5_eco_pair_route.log; \
+  ROUTE_STEM=5_eco_pair ROUTE_DETAILED=1 $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/scripts/splice_fill.tcl \
+    RUN_LOG_NAME_STEM=5_eco_pair_splice > /dev/null || { grep -h 'ERROR\|^Error' $(ECO_LOGS)/5_eco_pair_splice.log; exit 1; }; \
+  grep -h '^Splice' $(ECO_LOGS)/5_eco_pair_splice.log; \
+  $(call ECO_PAIR_CHECK,5_eco_last,5_eco_pair_nets.txt); \
+  fi; fi
+endef
+
+# The recheck rounds, the pair round, the report, GDS and the frozen check on the spliced database. make
+# eco-finish repeats them alone on a work folder that holds the splice; make eco-pair, all but the rounds.
+define ECO_TAIL
 $(ORFS_ECO) do-6_report do-gds $(if $(filter 0,$(ECO_DETAILED_ROUTE)),SKIP_DETAILED_ROUTE=1)
 cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 $(call ECO_CHECK,6_final,$(ECO_PARASITICS)) > /dev/null \
@@ -147,6 +173,12 @@ ECO_CHECK_ODB=$(ECO_RESULTS)/6_final.odb ECO_FAULT_ODB=$(ECO_RESULTS)/eco_fault.
 if $(call ECO_CHECK,eco_fault,) > /dev/null; then \
   echo "FAIL the frozen check passed a moved cell and a moved pin"; exit 1; fi
 grep -h '^FAIL' $(ECO_LOGS)/7_eco_check_eco_fault.log | sed 's/^FAIL/Self-test, expected: FAIL/'
+endef
+
+define ECO_FINISH
+rm -f $(ECO_RESULTS)/done_recheck
+$(if $(filter 0,$(ECO_DETAILED_ROUTE)),,$(foreach round,$(ECO_RECHECK_ROUNDS),$(call fix_recheck,$(ORFS_ECO),$(ECO_LOGS),$(ECO_RESULTS),5_eco_r$(round),$(call eco_recheck_lists,$(round)),$(call eco_recheck_blockages,$(round)))$(newline))$(ECO_PAIR))
+$(ECO_TAIL)
 endef
 
 eco-layout: export ECO_SPLICE := $(ECO_SPLICE)
@@ -183,6 +215,11 @@ eco-layout: eco-patched
 
 eco-finish:
 	$(ECO_FINISH)
+
+eco-pair:
+	rm -f $(ECO_RESULTS)/done_recheck
+	$(ECO_PAIR)
+	$(ECO_TAIL)
 
 # ECO SIGN-OFF
 # The patched copy gives the RTL, the bench and the design file. The layout is the ECO's, and the frozen
