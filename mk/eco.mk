@@ -226,9 +226,13 @@ eco-pair:
 # database is the start that [frozen] compares it with.
 ECO_SIGNOFF_JOBS ?= 3
 
-# The run records its figures in the copy's runs/signoff.csv, which comes back to the checkout for its
-# commit, since sign-off's record check reads the committed row.
+# The run records its figures in the copy's runs/signoff.csv, which starts as the checkout's. Its rows for
+# the ECO come back to the checkout for their commit, in place of the checkout's own, and every other row
+# stays as the checkout has it (a level's sign-off may have recorded there meanwhile).
 eco-signoff: eco-src
+	mkdir -p $(ECO_SRC)/runs && cp runs/signoff.csv $(ECO_SRC)/runs/signoff.csv
 	status=0; cd $(ECO_SRC) && signoff run signoff/precoder_partition_eco.toml -D work=$(ECO_RESULTS) \
 	  -D frozen_work=$(ECO_FROZEN_RESULTS) -j $(ECO_SIGNOFF_JOBS) --record --out $(BUILD)/eco/signoff \
-	  || status=$$?; cp $(ECO_SRC)/runs/signoff.csv $(ROOT)/runs/signoff.csv; exit $$status
+	  || status=$$?; \
+	{ grep -v '^precoder_partition_eco,' $(ROOT)/runs/signoff.csv; grep '^precoder_partition_eco,' runs/signoff.csv; } \
+	  > $(ROOT)/runs/signoff.csv.new && mv $(ROOT)/runs/signoff.csv.new $(ROOT)/runs/signoff.csv; exit $$status
