@@ -236,3 +236,31 @@ eco-signoff: eco-src
 	  || status=$$?; \
 	{ grep -v '^precoder_partition_eco,' $(ROOT)/runs/signoff.csv; grep '^precoder_partition_eco,' runs/signoff.csv; } \
 	  > $(ROOT)/runs/signoff.csv.new && mv $(ROOT)/runs/signoff.csv.new $(ROOT)/runs/signoff.csv; exit $$status
+
+# THE TOP ON THE ECO'D PARTITION
+# The ECO keeps the partition's outline and pins, so its abstract must equal the frozen one; the top's
+# placement and routing then stand, and only its fix stage runs again, on a copy of the top's work folder
+# with the ECO's timing views and GDS (mk/top.mk). Its sign-off and flat timing follow.
+.PHONY: eco-views eco-top eco-signoff-top eco-flat
+
+eco-views:
+	test -f $(ECO_RESULTS)/6_final.odb || { echo "FAIL no ECO layout in $(ECO_RESULTS)"; exit 1; }
+	$(call write_views,$(ECO_RESULTS)/6_final,$(ECO_VIEWS))
+	cmp $(ECO_VIEWS)/precoder_partition.lef $(PARTITION_VIEWS)/precoder_partition.lef \
+	  || { echo "FAIL the ECO's abstract differs from the frozen partition's"; exit 1; }
+
+eco-top:
+	test -f $(ECO_VIEWS)/precoder_partition_fast.lib || { echo "FAIL no ECO views in $(ECO_VIEWS); run make eco-views"; exit 1; }
+	test -d $(TOP_WORK)/stamps || { echo "FAIL no top in $(TOP_WORK); run make top"; exit 1; }
+	rm -rf $(ECO_TOP_WORK) && cp -a $(TOP_WORK) $(ECO_TOP_WORK)
+	$(MAKE) --no-print-directory -j1 top TOP_VIEWS=$(ECO_VIEWS) TOP_WORK=$(ECO_TOP_WORK)
+
+ECO_SIGNOFF_TOP_JOBS ?= 6
+eco-signoff-top:
+	signoff run signoff/precoder_top.toml -D work=$(ECO_TOP_RESULTS) -D views=$(ECO_VIEWS) -j $(ECO_SIGNOFF_TOP_JOBS) \
+	  --out $(SIGNOFF_DIR)/precoder_top_eco
+
+eco-flat:
+	$(MAKE) --no-print-directory flat-timing CHECKS=$(ECO_CHECKS) \
+	  CHECK_PARTITION_NETLIST=$(ECO_VIEWS)/precoder_partition.v CHECK_PARTITION_SPEF=$(ECO_VIEWS)/precoder_partition.spef \
+	  CHECK_TOP_NETLIST=$(ECO_TOP_RESULTS)/6_final.v CHECK_TOP_SPEF=$(ECO_TOP_RESULTS)/6_final.spef

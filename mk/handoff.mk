@@ -67,11 +67,9 @@ endif
 handoff-eco:
 ifeq ($(HANDOFF_BUILD),1)
 	$(MAKE) --no-print-directory eco-layout
-	$(MAKE) --no-print-directory top TOP_VIEWS=$(ECO_VIEWS) TOP_WORK=$(ECO_TOP_WORK)
-	$(MAKE) --no-print-directory flat-timing CHECKS=$(ECO_CHECKS) \
-	  CHECK_PARTITION_NETLIST=$(ECO_VIEWS)/precoder_partition.v CHECK_PARTITION_SPEF=$(ECO_VIEWS)/precoder_partition.spef \
-	  CHECK_TOP_NETLIST=$(ECO_TOP_RESULTS)/6_final.v CHECK_TOP_SPEF=$(ECO_TOP_RESULTS)/6_final.spef \
-	  || echo "handoff: flat timing of the ECO design fails, see its report"
+	$(MAKE) --no-print-directory eco-views
+	$(MAKE) --no-print-directory eco-top
+	$(MAKE) --no-print-directory eco-flat || echo "handoff: flat timing of the ECO design fails, see its report"
 endif
 	@$(call handoff_collect,eco,$(ECO_CONFIG),\
 	  $(call handoff_files,$(ECO_RESULTS),$(ECO_VIEWS),$(ECO_TOP_RESULTS),$(ECO_CHECKS)))

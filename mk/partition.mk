@@ -109,17 +109,22 @@ VIEWS_STAMP := $(PARTITION_VIEWS)/stamp-$(call hash,scripts/partition_views.tcl 
 .PHONY: views
 views: $(VIEWS_STAMP)
 
+# $(call write_views,final results without suffix,views folder): the ECO's views are written the same way.
+define write_views
+rm -rf $(2) && mkdir -p $(2)
+for corner in slow typical fast; do \
+  PRC_VIEWS=1 VIEW_CORNER=$$corner VIEW_ODB=$(1).odb VIEW_SPEF=$(1).spef \
+    VIEW_DIR=$(2) VIEW_SDC=constraints/precoder_partition_func.sdc \
+    openroad -no_init -exit -threads $(CORES) scripts/partition_views.tcl \
+    > $(2)/$$corner.log 2>&1 || { tail -20 $(2)/$$corner.log; exit 1; }; \
+done
+cp $(1).gds $(2)/precoder_partition.gds
+cp $(1).v $(2)/precoder_partition.v
+cp $(1).spef $(2)/precoder_partition.spef
+endef
+
 $(VIEWS_STAMP): | $(FIX_STAMP)
-	rm -rf $(PARTITION_VIEWS) && mkdir -p $(PARTITION_VIEWS)
-	for corner in slow typical fast; do \
-	  PRC_VIEWS=1 VIEW_CORNER=$$corner VIEW_ODB=$(PARTITION_FINAL).odb VIEW_SPEF=$(PARTITION_FINAL).spef \
-	    VIEW_DIR=$(PARTITION_VIEWS) VIEW_SDC=constraints/precoder_partition_func.sdc \
-	    openroad -no_init -exit -threads $(CORES) scripts/partition_views.tcl \
-	    > $(PARTITION_VIEWS)/$$corner.log 2>&1 || { tail -20 $(PARTITION_VIEWS)/$$corner.log; exit 1; }; \
-	done
-	cp $(PARTITION_FINAL).gds $(PARTITION_VIEWS)/precoder_partition.gds
-	cp $(PARTITION_FINAL).v $(PARTITION_VIEWS)/precoder_partition.v
-	cp $(PARTITION_FINAL).spef $(PARTITION_VIEWS)/precoder_partition.spef
+	$(call write_views,$(PARTITION_FINAL),$(PARTITION_VIEWS))
 	touch $@
 
 # EARLY VIEWS
