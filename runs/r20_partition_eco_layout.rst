@@ -260,3 +260,55 @@ peak memory 9.1 GB``. The rounds read 115, 30 (round 2), 8, 7, 6, 8, 1 and
   again does not move it; the blockage over it only crowds their access.
   The spliced ``6_1_fill.odb`` of that folder now holds rounds 9 and 10,
   and its ``6_final.odb`` is still e10's.
+
+Run e11: the pair round on e10's folder
+---------------------------------------
+
+Diagnosis from round 10's own report (``5_eco_r10_route_drc.rpt``): the
+router's session for ``_46640_`` ended with 33 markers, each ``Metal
+Spacing`` on M2 between that net and a stack of 13 obstructions, the
+blockages that rounds 3 to 10 had left over the same marker. The blockages
+cover both pins' access, so a net routed alone against them can only come
+back to the same place.
+
+Fix: a pair round after the recheck rounds (``eco/layout/pair_route.tcl``,
+``make eco-pair``, and the end of ``make eco-finish``). The check of the
+stem ``5_eco_pair`` chooses its nets as a round does; then every net that
+its markers name loses its wires, and all of them are routed together
+without blockages. A last check (``5_eco_last``) counts what remains. The
+frozen check accepts the pair round's list like a round's.
+
+* By hand first, on the folder after rounds 9 and 10 (its ``6_1_fill.odb``
+  kept as ``6_1_fill_r10.odb``): ``Pair round 5_eco_pair: 1 nets chosen by
+  the check, 2 nets at its markers in all, 1 more lost their wires, 95
+  guides``; ``Changed-net routing: 2 changed nets, 0 unrouted, 0
+  violations, 0 antenna violations, 72 s``; ``Splice: 2 wires copied``;
+  ``Recheck 5_eco_last: 0 markers on changed nets in 14 boxes``.
+* e11, ``make eco-pair ECO_WORK=build/flow/partition_eco_m2`` from a clean
+  clone of ``93baee0``: the pair check found ``0 markers on changed nets in
+  14 boxes`` (168 s), so the tail ran alone: final report, GDS, ``Held
+  nets: 76789 keep their pins, 76789 of them with wires, 72 wires routed
+  again by name, 0 other wires changed``; ``ECO
+  u_engine.u_projector.u_output_stage: 1627 cells removed, 1931 cells
+  added, 2277 nets rerouted, worst setup 25.9 ps (stage 268.6), worst hold
+  2.9 ps (stage 6.2), extracted, 0 frozen cells moved, 0 frozen cells
+  removed outside the stage, 5 frozen cells resized in place by name``; the
+  self-test failed on a moved pin and a moved cell, as it must.
+* e11s, ``make eco-signoff ECO_WORK=build/flow/partition_eco_m2
+  ECO_SIGNOFF_JOBS=3`` right after e11, in the same clean clone (about 65
+  minutes beside the top's flow): ``SIGNOFF PASS precoder_partition_eco: 28
+  passed; not applicable: lock, antenna, rebuilt, levels, faults, record``.
+  Figures from its report: setup +25.9 ps (SS, func), hold +2.9 ps (FF),
+  0 router markers, DRC 0 beyond stock, power 48.80 mW (frozen 48.78 mW,
+  p6), IR drop 0.435%, clock latency 271.4 ps at SS, clock skew 68.7 ps,
+  clock slew 39.8 ps, port skew 16.4 ps; [frozen] counts 1,796 cells added,
+  1,492 removed, 15 resized and 135 moved, 3,855 nets rerouted (sign-off's
+  own count, stage cells and fill included); mutants 86.7% (control 90.0%),
+  lines 99.5%, branches 98.9%. Its 13 figures went to ``runs/signoff.csv``
+  under ``precoder_partition_eco``; record is not applicable in the run that
+  writes them, and lock is not applicable in the patched copy, as in e10s.
+* ``make eco-views ECO_WORK=build/flow/partition_eco_m2`` (ev1) wrote the
+  ECO's timing views, one corner a session; its abstract equals the frozen
+  partition's byte for byte (the target's ``cmp``), so outline and pins are
+  unchanged and the top's placement and routing stand for the ECO'd
+  partition. The fast view differs from the frozen one in 1,111 lines.

@@ -26,3 +26,16 @@ precoder_top,setup_slack_ns,0.042631
 precoder_top,synth_cells,28287
 precoder_top,timed_endpoints,29076
 precoder_top,wire_length_um,619188
+precoder_partition_eco,bench_slot_cycles,49442
+precoder_partition_eco,cell_area_um2,12077.9
+precoder_partition_eco,core_area_um2,30801.8
+precoder_partition_eco,die_area_um2,32338.9
+precoder_partition_eco,excepted_endpoints,0
+precoder_partition_eco,exceptions,4
+precoder_partition_eco,hold_slack_ns,0.002853
+precoder_partition_eco,period_ns,1.25
+precoder_partition_eco,power_mw,48.8003
+precoder_partition_eco,setup_slack_ns,0.025856
+precoder_partition_eco,synth_cells,69543
+precoder_partition_eco,timed_endpoints,60583
+precoder_partition_eco,wire_length_um,505198
