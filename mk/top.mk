@@ -38,6 +38,13 @@ TOP_FIX_ROUTE := ROUTE_WINDOW=5 ROUTE_ARGS='-droute_end_iter 5'
 TOP_FIX_STAMP := $(TOP_WORK)/stamps/fix-$(call hash,$(FIX_SCRIPTS) $(wildcard $(TOP_TIMING_VIEWS)),\
   $(TOP_PLACE_HASH) $(TOP_FIX_MARGINS) $(TOP_FIX_ROUTE) $(FIX_RECHECK) $(words $(wildcard $(TOP_TIMING_VIEWS))))
 TOP_LOGS := $(TOP_WORK)/logs/asap7/precoder_top/base
+# CLOCK SINKS
+# After the fix stage, registers whose clock pin is over CLOCK_SINK_SLEW ps at the typical corner get a
+# buffer of their own (scripts/clock_sinks.tcl): 80% of the specification's 60 ps.
+TOP_SINK_SETTINGS := CLOCK_SINK_SLEW=48 CLOCK_SINK_BUFFER=BUFx4_ASAP7_75t_SL
+TOP_SINK_STAMP := $(TOP_WORK)/stamps/sinks-$(call hash,scripts/clock_sinks.tcl,$(TOP_FIX_STAMP) $(TOP_SINK_SETTINGS))
+sink_lists = 5_clk_nets.txt $(foreach round,$(wordlist 2,$(1),$(FIX_RECHECK_ROUNDS)),5_clk_r$(shell expr $(round) - 1)_nets.txt)
+sink_blockages = $(foreach round,$(wordlist 2,$(1),$(FIX_RECHECK_ROUNDS)),5_clk_r$(shell expr $(round) - 1)_blockages.txt)
 
 .PHONY: top-synth top-place top
 
@@ -59,7 +66,7 @@ $(TOP_PLACE_STAMP): | $(TOP_SYNTH_STAMP)
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 	touch $@
 
-top: $(TOP_FIX_STAMP)
+top: $(TOP_SINK_STAMP)
 
 $(TOP_CTS_STAMP): | $(TOP_PLACE_STAMP)
 	$(TOP_FLOW) do-cts
@@ -81,4 +88,25 @@ $(TOP_ROUTE_STAMP): | $(TOP_GRT_STAMP)
 $(TOP_FIX_STAMP): | $(TOP_ROUTE_STAMP)
 	rm -f $(TOP_WORK)/stamps/fix-*
 	$(call fix_stage,$(TOP_FLOW),$(TOP_LOGS),$(TOP_RESULTS),$(TOP_FIX_MARGINS),$(TOP_FIX_ROUTE))
+	touch $@
+
+# CLOCK SINK STAGE
+# On the fixed top: buffers, the changed nets' routing and splice, the recheck rounds under the stem
+# 5_clk, then the final report and GDS again. With no pin over, the fix stage's results stand.
+$(TOP_SINK_STAMP): | $(TOP_FIX_STAMP)
+	rm -f $(TOP_WORK)/stamps/sinks-* $(TOP_RESULTS)/done_recheck
+	$(TOP_SINK_SETTINGS) $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/clock_sinks.tcl RUN_LOG_NAME_STEM=5_5_clock_sinks \
+	  > /dev/null || { grep -h 'ERROR\|^Error' $(TOP_LOGS)/5_5_clock_sinks.log; exit 1; }
+	grep -h '^Clock sinks' $(TOP_LOGS)/5_5_clock_sinks.log
+	if [ -s $(TOP_RESULTS)/5_clk_nets.txt ]; then \
+	  ROUTE_STEM=5_clk $(TOP_FIX_ROUTE) $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/route_changed.tcl \
+	    RUN_LOG_NAME_STEM=5_5_clock_route > /dev/null || { grep -h 'ERROR\|^Error' $(TOP_LOGS)/5_5_clock_route.log; exit 1; }; \
+	  grep -h '^Changed-net routing' $(TOP_LOGS)/5_5_clock_route.log; \
+	  ROUTE_STEM=5_clk ROUTE_DETAILED=1 $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/splice_fill.tcl \
+	    RUN_LOG_NAME_STEM=5_5_clock_splice > /dev/null || { grep -h 'ERROR\|^Error' $(TOP_LOGS)/5_5_clock_splice.log; exit 1; }; \
+	  grep -h '^Splice' $(TOP_LOGS)/5_5_clock_splice.log; \
+	else touch $(TOP_RESULTS)/done_recheck; fi
+	$(foreach round,$(FIX_RECHECK_ROUNDS),$(call fix_recheck,$(TOP_FLOW),$(TOP_LOGS),$(TOP_RESULTS),5_clk_r$(round),$(call sink_lists,$(round)),$(call sink_blockages,$(round)),$(TOP_FIX_ROUTE))$(newline)	)
+	if [ -s $(TOP_RESULTS)/5_clk_nets.txt ]; then \
+	  cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc && $(TOP_FLOW) do-6_report do-gds; fi
 	touch $@

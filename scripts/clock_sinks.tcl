@@ -1,0 +1,131 @@
+# CLOCK SINKS
+# The clock pins of registers must see at most the specification's clock slew at the typical corner
+# (60 ps). The tree builder can hang a register on a net of its tree's upper levels: in run m3 the
+# register u_snapshot_ingress.dropped sat on a BUFx8 net that also drives eight leaf buffers over 130 um,
+# and read 118 ps at global routing. After the fix stage, each register clock pin over CLOCK_SINK_SLEW ps
+# at the typical corner gets a CLOCK_SINK_BUFFER of its own beside it, and only its nets are routed
+# again, with every other wire held (scripts/route_changed.tcl under the stem 5_clk). Clock pins of the
+# hardened partitions are reported and left, since a buffer there would delay a whole partition.
+source $::env(SCRIPTS_DIR)/util.tcl
+set start_time [clock seconds]
+set scripts [file dirname [file normalize [info script]]]
+
+# TIMING AT THE TYPICAL CORNER
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+foreach vt {L R SL} {
+  foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}VT_TT_nldm_*.lib*] {
+    read_liberty $lib
+  }
+}
+read_liberty [regsub {_slow\.lib$} $::env(PARTITION_SLOW_LIB) _typical.lib]
+read_db $::env(RESULTS_DIR)/6_1_fill.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+set limit [expr {$::env(CLOCK_SINK_SLEW) * 1e-12}]
+set over {}
+set macro_pins {}
+set worst 0.0
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew]} {
+    continue
+  }
+  # The property reads in the SDC's unit (ps) or in seconds, depending on the session.
+  set seconds [expr {$slew > 1e-6 ? $slew * 1e-12 : $slew}]
+  set worst [expr {max($worst, $seconds)}]
+  if {$seconds <= $limit} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_pins [format "%s %.1f ps" [get_full_name $pin] [expr {$seconds * 1e12}]]
+  } else {
+    lappend over [list [get_full_name $pin] $seconds]
+  }
+}
+puts [format "Clock sinks: worst clock pin slew %.1f ps at the typical corner, %d register pins over %s ps" \
+  [expr {$worst * 1e12}] [llength $over] $::env(CLOCK_SINK_SLEW)]
+foreach entry $macro_pins {
+  puts "Clock sinks: partition clock pin over, left as it is: $entry"
+}
+
+# BUFFERS
+set file [open $::env(RESULTS_DIR)/5_clk_nets.txt w]
+if {![llength $over]} {
+  close $file
+  puts "Clock sinks: nothing to buffer"
+  exit
+}
+remove_fillers
+global_route -start_incremental -allow_congestion
+estimate_parasitics -placement
+set changed_insts {}
+foreach entry $over {
+  lassign $entry name seconds
+  set pin [get_pins $name]
+  set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  insert_buffer -buffer_cell $::env(CLOCK_SINK_BUFFER) -net [get_nets -of_objects $pin] -load_pins $pin \
+    -buffer_name clock_sink
+  # insert_buffer appends a number to the name given: the new buffer drives the register's clock pin.
+  set iterm [$register findITerm [get_property $pin lib_pin_name]]
+  set buffer ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set buffer [$other getInst]
+    }
+  }
+  lassign [$register getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend changed_insts $buffer
+  puts [format "Clock sinks: %s at %.1f ps gets %s" $name [expr {$seconds * 1e12}] [$buffer getName]]
+}
+
+# Only the new buffers move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $changed_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# ROUTING HAND-OFF
+# The nets on the new buffers lose their wires, and so does every net whose wires cross one on M1 or M2.
+source $scripts/route_handoff.tcl
+set rerouted {}
+foreach inst $changed_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [lsearch -exact $rerouted $net] >= 0} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $net
+  }
+}
+foreach net [nets_over_cells $changed_insts {M1 M2}] {
+  if {[lsearch -exact $rerouted $net] < 0} {
+    odb::dbWire_destroy [$net getWire]
+    lappend rerouted $net
+  }
+}
+global_route -end_incremental -allow_congestion
+global_connect
+close $file
+set guides [write_route_handoff $rerouted 5_clk]
+puts [format "Clock sinks: %d buffers, %d nets to route with %d guides, %.0f s" [llength $changed_insts] \
+  [llength $rerouted] $guides [expr {[clock seconds] - $start_time}]]
