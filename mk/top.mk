@@ -42,7 +42,7 @@ TOP_LOGS := $(TOP_WORK)/logs/asap7/precoder_top/base
 # After the fix stage, registers whose clock pin is over CLOCK_SINK_SLEW ps at the typical corner get a
 # buffer of their own (scripts/clock_sinks.tcl): 80% of the specification's 60 ps.
 TOP_SINK_SETTINGS := CLOCK_SINK_SLEW=48 CLOCK_SINK_BUFFER=BUFx4_ASAP7_75t_SL
-TOP_SINK_STAMP := $(TOP_WORK)/stamps/sinks-$(call hash,scripts/clock_sinks.tcl,$(TOP_FIX_STAMP) $(TOP_SINK_SETTINGS))
+TOP_SINK_STAMP := $(TOP_WORK)/stamps/sinks-$(call hash,scripts/clock_sinks.tcl,$(notdir $(TOP_FIX_STAMP)) $(TOP_SINK_SETTINGS))
 sink_lists = 5_clk_nets.txt $(foreach round,$(wordlist 2,$(1),$(FIX_RECHECK_ROUNDS)),5_clk_r$(shell expr $(round) - 1)_nets.txt)
 sink_blockages = $(foreach round,$(wordlist 2,$(1),$(FIX_RECHECK_ROUNDS)),5_clk_r$(shell expr $(round) - 1)_blockages.txt)
 
