@@ -513,3 +513,54 @@ changed the design are beside this file.
      - 
      - 
      - 
+   * - k4
+     - the fed-gate chain applied to k3's global-routed top, one typical
+       corner (:doc:`r27_top_clocks_m3`)
+     - study at global routing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - m3
+     - ``make signoff`` from a clean clone of ``d08a084``: k3's balance, the
+       fed gate and the flow's hold floor in the top (:doc:`r27_top_clocks_m3`);
+       stopped after the top's fix stage for m4
+     - partition SIGNOFF PASS; top routed and fixed
+     - +0.023 (top, routed)
+     - 0
+     - 
+     - 0
+     - 0 router markers (top)
+     - 
+   * - e11, e11s
+     - the ECO's pair round on e10's folder, then its sign-off
+       (:doc:`r20_partition_eco_layout`)
+     - SIGNOFF PASS precoder_partition_eco, 28 passed
+     - +0.026
+     - 0
+     - +0.003 (sign-off, FF)
+     - 
+     - 0 router markers
+     - 12,078 (cells)
+   * - r1p
+     - ``signoff run --release`` of the partition, clean clone of ``d08a084``
+       (:doc:`r28_release_1_0`)
+     - SIGNOFF PASS with the release bars, 29 passed
+     - +0.027
+     - 0
+     - +0.003 (sign-off, FF)
+     - 
+     - 0 router markers
+     - 12,054 (cells)
+   * - ci9
+     - ``.ci/run`` from a clean clone of ``bcddec8``, empty HOME, beside m3
+       and the ECO's sign-off
+     - CI, 14 of 14 parts pass in 1,330 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
