@@ -68,3 +68,34 @@ if [ ! -f $(3)/done_recheck ] ; then RECHECK_STEM=$(4) RECHECK_NET_FILES='$(5)' 
     > /dev/null || { grep -h 'ERROR\|^Error' $(2)/$(4)_splice.log; exit 1; }; \
   grep -h '^Splice' $(2)/$(4)_splice.log; fi; fi
 endef
+
+# PAIR ROUND
+# A marker that the rounds leave between two pins of one cell is handed from net to net against the
+# rounds' own blockages (run e10: rounds 7 to 10). Here the nets of each marker left lose their wires
+# together and are routed without blockages (scripts/pair_route.tcl), and a last check under the stem
+# PREFIX_last counts what remains for sign-off to judge. Lists and blockages are file patterns in the
+# results folder.
+# $(call pair_round,ORFS call,logs folder,results folder,stem prefix,list patterns,blockage patterns,router settings)
+pair_check = RECHECK_STEM=$(4) RECHECK_NET_FILES="$$(cd $(3) && ls -v $(5) 2> /dev/null)" \
+  RECHECK_BLOCKAGE_FILES="$$(cd $(3) && ls -v $(6) 2> /dev/null)" RECHECK_TILE=$(RECHECK_TILE) \
+  RECHECK_ROWS=$(RECHECK_ROWS) RECHECK_HALO=$(RECHECK_HALO) RECHECK_GCELL=$(RECHECK_GCELL) RECHECK_JOBS=$(RECHECK_JOBS) \
+  $(1) run RUN_SCRIPT=$(ROOT)/scripts/route_recheck.tcl RUN_LOG_NAME_STEM=$(4)_check > /dev/null \
+  || { grep -h 'ERROR\|^Error' $(2)/$(4)_check.log; exit 1; }; \
+  grep -h '^Recheck' $(2)/$(4)_check.log
+
+define pair_round
+if [ ! -f $(3)/done_recheck ]; then \
+  $(call pair_check,$(1),$(2),$(3),$(4)_pair,$(5),$(6)); \
+  if [ "$$(cat $(3)/$(4)_pair_markers.txt)" = 0 ]; then touch $(3)/done_recheck; else \
+  ROUTE_STEM=$(4)_pair $(1) run RUN_SCRIPT=$(ROOT)/scripts/pair_route.tcl RUN_LOG_NAME_STEM=$(4)_pair_nets \
+    > /dev/null || { grep -h 'ERROR\|^Error' $(2)/$(4)_pair_nets.log; exit 1; }; \
+  grep -h '^Pair round' $(2)/$(4)_pair_nets.log; \
+  ROUTE_STEM=$(4)_pair $(7) $(1) run RUN_SCRIPT=$(ROOT)/scripts/route_changed.tcl \
+    RUN_LOG_NAME_STEM=$(4)_pair_route > /dev/null || { grep -h 'ERROR\|^Error' $(2)/$(4)_pair_route.log; exit 1; }; \
+  grep -h '^Changed-net routing' $(2)/$(4)_pair_route.log; \
+  ROUTE_STEM=$(4)_pair ROUTE_DETAILED=1 $(1) run RUN_SCRIPT=$(ROOT)/scripts/splice_fill.tcl \
+    RUN_LOG_NAME_STEM=$(4)_pair_splice > /dev/null || { grep -h 'ERROR\|^Error' $(2)/$(4)_pair_splice.log; exit 1; }; \
+  grep -h '^Splice' $(2)/$(4)_pair_splice.log; \
+  $(call pair_check,$(1),$(2),$(3),$(4)_last,$(5) $(4)_pair_nets.txt,$(6)); \
+  fi; fi
+endef

@@ -132,32 +132,10 @@ skip { if ($$0 == "endmodule") skip = 0; next }
 endef
 
 # PAIR ROUND
-# Markers left after the rounds lose both their nets' wires, which are routed together without blockages
-# (eco/layout/pair_route.tcl), and a last check counts what remains for sign-off to judge. Its lists are
-# every round's that the work folder holds, rounds by hand included.
-ECO_PAIR_CHECK = RECHECK_STEM=$(1) RECHECK_NET_FILES="$$(cd $(ECO_RESULTS) && ls -v 5_eco_nets.txt 5_eco_r*_nets.txt $(2))" \
-  RECHECK_BLOCKAGE_FILES="$$(cd $(ECO_RESULTS) && ls -v 5_eco_r*_blockages.txt)" RECHECK_TILE=$(RECHECK_TILE) \
-  RECHECK_ROWS=$(RECHECK_ROWS) RECHECK_HALO=$(RECHECK_HALO) RECHECK_GCELL=$(RECHECK_GCELL) RECHECK_JOBS=$(RECHECK_JOBS) \
-  $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/scripts/route_recheck.tcl RUN_LOG_NAME_STEM=$(1)_check > /dev/null \
-  || { grep -h 'ERROR\|^Error' $(ECO_LOGS)/$(1)_check.log; exit 1; }; \
-  grep -h '^Recheck' $(ECO_LOGS)/$(1)_check.log
-
-define ECO_PAIR
-if [ ! -f $(ECO_RESULTS)/done_recheck ]; then \
-  $(call ECO_PAIR_CHECK,5_eco_pair,); \
-  if [ "$$(cat $(ECO_RESULTS)/5_eco_pair_markers.txt)" = 0 ]; then touch $(ECO_RESULTS)/done_recheck; else \
-  ROUTE_STEM=5_eco_pair $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/eco/layout/pair_route.tcl RUN_LOG_NAME_STEM=5_eco_pair_nets \
-    > /dev/null || { grep -h 'ERROR\|^Error' $(ECO_LOGS)/5_eco_pair_nets.log; exit 1; }; \
-  grep -h '^Pair round' $(ECO_LOGS)/5_eco_pair_nets.log; \
-  ROUTE_STEM=5_eco_pair ROUTE_ARGS='$(ECO_ROUTE_ARGS)' $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/scripts/route_changed.tcl \
-    RUN_LOG_NAME_STEM=5_eco_pair_route > /dev/null || { grep -h 'ERROR\|^Error' $(ECO_LOGS)/5_eco_pair_route.log; exit 1; }; \
-  grep -h '^Changed-net routing' $(ECO_LOGS)/5_eco_pair_route.log; \
-  ROUTE_STEM=5_eco_pair ROUTE_DETAILED=1 $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/scripts/splice_fill.tcl \
-    RUN_LOG_NAME_STEM=5_eco_pair_splice > /dev/null || { grep -h 'ERROR\|^Error' $(ECO_LOGS)/5_eco_pair_splice.log; exit 1; }; \
-  grep -h '^Splice' $(ECO_LOGS)/5_eco_pair_splice.log; \
-  $(call ECO_PAIR_CHECK,5_eco_last,5_eco_pair_nets.txt); \
-  fi; fi
-endef
+# Markers left after the rounds: the pair round of mk/common.mk (scripts/pair_route.tcl), with every round's lists that the work
+# folder holds, rounds by hand included.
+ECO_PAIR = $(call pair_round,$(ORFS_ECO),$(ECO_LOGS),$(ECO_RESULTS),5_eco,5_eco_nets.txt 5_eco_r*_nets.txt,\
+  5_eco_r*_blockages.txt,ROUTE_ARGS='$(ECO_ROUTE_ARGS)')
 
 # The recheck rounds, the pair round, the report, GDS and the frozen check on the spliced database. make
 # eco-finish repeats them alone on a work folder that holds the splice; make eco-pair, all but the rounds.

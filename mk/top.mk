@@ -42,9 +42,14 @@ TOP_LOGS := $(TOP_WORK)/logs/asap7/precoder_top/base
 # After the fix stage, registers whose clock pin is over CLOCK_SINK_SLEW ps at the typical corner get a
 # buffer of their own (scripts/clock_sinks.tcl): 80% of the specification's 60 ps.
 TOP_SINK_SETTINGS := CLOCK_SINK_SLEW=48 CLOCK_SINK_BUFFER=BUFx4_ASAP7_75t_SL
-TOP_SINK_STAMP := $(TOP_WORK)/stamps/sinks-$(call hash,scripts/clock_sinks.tcl,$(notdir $(TOP_FIX_STAMP)) $(TOP_SINK_SETTINGS))
-sink_lists = 5_clk_nets.txt $(foreach round,$(wordlist 2,$(1),$(FIX_RECHECK_ROUNDS)),5_clk_r$(shell expr $(round) - 1)_nets.txt)
-sink_blockages = $(foreach round,$(wordlist 2,$(1),$(FIX_RECHECK_ROUNDS)),5_clk_r$(shell expr $(round) - 1)_blockages.txt)
+TOP_SINK_STAMP := $(TOP_WORK)/stamps/sinks-$(call hash,scripts/clock_sinks.tcl scripts/pair_route.tcl,\
+  $(notdir $(TOP_FIX_STAMP)) $(TOP_SINK_SETTINGS) $(SINK_RECHECK_ROUNDS))
+# Its rounds also judge the nets of the fix stage and its rounds (5_clk_prior_nets.txt), since a fix
+# stage can end its eight rounds with markers left (run m3: 177, 58, 34, 33 markers in its first four);
+# after three rounds the pair round of mk/common.mk takes what is left.
+SINK_RECHECK_ROUNDS := 1 2 3
+sink_lists = 5_clk_prior_nets.txt 5_clk_nets.txt $(foreach round,$(wordlist 2,$(1),$(SINK_RECHECK_ROUNDS)),5_clk_r$(shell expr $(round) - 1)_nets.txt)
+sink_blockages = 5_clk_prior_blockages.txt $(foreach round,$(wordlist 2,$(1),$(SINK_RECHECK_ROUNDS)),5_clk_r$(shell expr $(round) - 1)_blockages.txt)
 
 .PHONY: top-synth top-place top
 
@@ -91,10 +96,12 @@ $(TOP_FIX_STAMP): | $(TOP_ROUTE_STAMP)
 	touch $@
 
 # CLOCK SINK STAGE
-# On the fixed top: buffers, the changed nets' routing and splice, the recheck rounds under the stem
-# 5_clk, then the final report and GDS again. With no pin over, the fix stage's results stand.
+# On the fixed top: buffers, the changed nets' routing and splice, the recheck rounds and the pair round
+# under the stem 5_clk, then the final report and GDS again when anything was routed.
 $(TOP_SINK_STAMP): | $(TOP_FIX_STAMP)
-	rm -f $(TOP_WORK)/stamps/sinks-* $(TOP_RESULTS)/done_recheck
+	rm -f $(TOP_WORK)/stamps/sinks-* $(TOP_RESULTS)/done_recheck $(TOP_RESULTS)/5_clk*
+	cd $(TOP_RESULTS) && cat 5_fix_nets.txt $$(ls 5_fix_r*_nets.txt 2> /dev/null) > 5_clk_prior_nets.txt \
+	  && cat /dev/null $$(ls 5_fix_r*_blockages.txt 2> /dev/null) > 5_clk_prior_blockages.txt
 	$(TOP_SINK_SETTINGS) $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/clock_sinks.tcl RUN_LOG_NAME_STEM=5_5_clock_sinks \
 	  > /dev/null || { grep -h 'ERROR\|^Error' $(TOP_LOGS)/5_5_clock_sinks.log; exit 1; }
 	grep -h '^Clock sinks' $(TOP_LOGS)/5_5_clock_sinks.log
@@ -104,9 +111,10 @@ $(TOP_SINK_STAMP): | $(TOP_FIX_STAMP)
 	  grep -h '^Changed-net routing' $(TOP_LOGS)/5_5_clock_route.log; \
 	  ROUTE_STEM=5_clk ROUTE_DETAILED=1 $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/splice_fill.tcl \
 	    RUN_LOG_NAME_STEM=5_5_clock_splice > /dev/null || { grep -h 'ERROR\|^Error' $(TOP_LOGS)/5_5_clock_splice.log; exit 1; }; \
-	  grep -h '^Splice' $(TOP_LOGS)/5_5_clock_splice.log; \
-	else touch $(TOP_RESULTS)/done_recheck; fi
-	$(foreach round,$(FIX_RECHECK_ROUNDS),$(call fix_recheck,$(TOP_FLOW),$(TOP_LOGS),$(TOP_RESULTS),5_clk_r$(round),$(call sink_lists,$(round)),$(call sink_blockages,$(round)),$(TOP_FIX_ROUTE))$(newline)	)
-	if [ -s $(TOP_RESULTS)/5_clk_nets.txt ]; then \
-	  cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc && $(TOP_FLOW) do-6_report do-gds; fi
+	  grep -h '^Splice' $(TOP_LOGS)/5_5_clock_splice.log; fi
+	$(foreach round,$(SINK_RECHECK_ROUNDS),$(call fix_recheck,$(TOP_FLOW),$(TOP_LOGS),$(TOP_RESULTS),5_clk_r$(round),$(call sink_lists,$(round)),$(call sink_blockages,$(round)),$(TOP_FIX_ROUTE))$(newline)	)
+	$(call pair_round,$(TOP_FLOW),$(TOP_LOGS),$(TOP_RESULTS),5_clk,5_clk_prior_nets.txt 5_clk_nets.txt 5_clk_r*_nets.txt,\
+	  5_clk_prior_blockages.txt 5_clk_r*_blockages.txt,$(TOP_FIX_ROUTE))
+	if [ -s $(TOP_RESULTS)/5_clk_nets.txt ] || ls $(TOP_RESULTS)/5_clk_r*_nets.txt $(TOP_RESULTS)/5_clk_pair_nets.txt \
+	  > /dev/null 2>&1; then cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc && $(TOP_FLOW) do-6_report do-gds; fi
 	touch $@

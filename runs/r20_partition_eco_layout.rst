@@ -271,7 +271,7 @@ blockages that rounds 3 to 10 had left over the same marker. The blockages
 cover both pins' access, so a net routed alone against them can only come
 back to the same place.
 
-Fix: a pair round after the recheck rounds (``eco/layout/pair_route.tcl``,
+Fix: a pair round after the recheck rounds (``scripts/pair_route.tcl``,
 ``make eco-pair``, and the end of ``make eco-finish``). The check of the
 stem ``5_eco_pair`` chooses its nets as a round does; then every net that
 its markers name loses its wires, and all of them are routed together
