@@ -7,7 +7,7 @@
 # hand-off, every net that its markers name loses its wires, and the hand-off is written again with all
 # of them, for scripts/route_changed.tcl to route together without blockages.
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(PROJECT_SCRIPTS)/route_handoff.tcl
+source [file dirname [file normalize [info script]]]/route_handoff.tcl
 set stem $::env(ROUTE_STEM)
 load_design ${stem}.odb ${stem}.sdc
 set block [ord::get_db_block]
