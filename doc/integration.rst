@@ -86,12 +86,14 @@ State of the hand-off:
   17 files in all with their sizes and checksums in the ``MANIFEST``. Its
   flat timing fails on hold at SS in both modes (see `Flat timing`_), and is
   handed over with its report.
-* The ECO design has no hand-off. The layout ECO runs to the end on s6's
-  routed database, routing only the changed nets with every other wire held
-  (run e2), but leaves 3,463 router markers inside the output stage's fence
-  and 182 pins over the slew limit. No top has been built on the ECO
-  partition, and the ECO's sign-off has run only its logic checks, on run e1's
-  copy.
+* The ECO design has no hand-off yet. Its partition is signed off (run
+  e11s, ``SIGNOFF PASS precoder_partition_eco``, 28 checks: setup +25.9 ps,
+  hold +2.9 ps, 0 router markers, DRC and LVS clean, power 48.80 mW, IR
+  0.435%), and its views are written (``make eco-views``) with an abstract
+  equal to the frozen one, so the outline and pins below hold for both
+  designs. The top on the ECO partition (``make eco-top``), its sign-off and
+  its flat timing have not run to the end, so ``build/handoff/eco`` cannot
+  be collected.
 
 Outline and pins
 ----------------
