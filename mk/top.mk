@@ -42,13 +42,19 @@ TOP_LOGS := $(TOP_WORK)/logs/asap7/precoder_top/base
 # After the fix stage, registers whose clock pin is over CLOCK_SINK_SLEW ps at the typical corner get a
 # buffer of their own (scripts/clock_sinks.tcl): 80% of the specification's 60 ps.
 TOP_SINK_SETTINGS := CLOCK_SINK_SLEW=48 CLOCK_SINK_BUFFER=BUFx4_ASAP7_75t_SL
-TOP_SINK_STAMP := $(TOP_WORK)/stamps/sinks-$(call hash,scripts/clock_sinks.tcl scripts/pair_route.tcl,\
-  $(notdir $(TOP_FIX_STAMP)) $(TOP_SINK_SETTINGS) $(SINK_RECHECK_ROUNDS))
+# SETUP RECOVERY
+# Before the clock sinks, setup is repaired on the fixed top with the core inputs' hold floor at 25 ps
+# (scripts/setup_recovery.tcl): the flow SDC's 50 ps at both corners made BUFx2 chains that SS setup
+# could not carry (run m3: -111.9 ps; on a copy of its fixed top this step read +6.6 ps setup and +9.0 ps
+# hold, floor included).
+TOP_RECOVERY_SETTINGS := RECOVERY_FLOOR=-25 RECOVERY_SETUP_MARGIN=5 RECOVERY_HOLD_MARGIN=8
+TOP_SINK_STAMP := $(TOP_WORK)/stamps/sinks-$(call hash,scripts/setup_recovery.tcl scripts/clock_sinks.tcl scripts/pair_route.tcl,\
+  $(notdir $(TOP_FIX_STAMP)) $(TOP_RECOVERY_SETTINGS) $(TOP_SINK_SETTINGS) $(SINK_RECHECK_ROUNDS))
 # Its rounds also judge the nets of the fix stage and its rounds (5_clk_prior_nets.txt), since a fix
 # stage can end its eight rounds with markers left (run m3: 177, 58, 34, 33 markers in its first four);
 # after three rounds the pair round of mk/common.mk takes what is left.
 SINK_RECHECK_ROUNDS := 1 2 3
-sink_lists = 5_clk_prior_nets.txt 5_clk_nets.txt $(foreach round,$(wordlist 2,$(1),$(SINK_RECHECK_ROUNDS)),5_clk_r$(shell expr $(round) - 1)_nets.txt)
+sink_lists = 5_clk_prior_nets.txt 5_rec_nets.txt 5_clk_nets.txt $(foreach round,$(wordlist 2,$(1),$(SINK_RECHECK_ROUNDS)),5_clk_r$(shell expr $(round) - 1)_nets.txt)
 sink_blockages = 5_clk_prior_blockages.txt $(foreach round,$(wordlist 2,$(1),$(SINK_RECHECK_ROUNDS)),5_clk_r$(shell expr $(round) - 1)_blockages.txt)
 
 .PHONY: top-synth top-place top
@@ -96,12 +102,22 @@ $(TOP_FIX_STAMP): | $(TOP_ROUTE_STAMP)
 	touch $@
 
 # CLOCK SINK STAGE
-# On the fixed top: buffers, the changed nets' routing and splice, the recheck rounds and the pair round
+# On the fixed top: setup recovery, then clock-sink buffers, the changed nets' routing and splice, the recheck rounds and the pair round
 # under the stem 5_clk, then the final report and GDS again when anything was routed.
 $(TOP_SINK_STAMP): | $(TOP_FIX_STAMP)
-	rm -f $(TOP_WORK)/stamps/sinks-* $(TOP_RESULTS)/done_recheck $(TOP_RESULTS)/5_clk*
+	rm -f $(TOP_WORK)/stamps/sinks-* $(TOP_RESULTS)/done_recheck $(TOP_RESULTS)/5_clk* $(TOP_RESULTS)/5_rec*
 	cd $(TOP_RESULTS) && cat 5_fix_nets.txt $$(ls 5_fix_r*_nets.txt 2> /dev/null) > 5_clk_prior_nets.txt \
 	  && cat /dev/null $$(ls 5_fix_r*_blockages.txt 2> /dev/null) > 5_clk_prior_blockages.txt
+	$(TOP_RECOVERY_SETTINGS) $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/setup_recovery.tcl \
+	  RUN_LOG_NAME_STEM=5_5_setup_recovery > /dev/null || { grep -h 'ERROR\|^Error' $(TOP_LOGS)/5_5_setup_recovery.log; exit 1; }
+	grep -h '^Setup recovery' $(TOP_LOGS)/5_5_setup_recovery.log
+	if [ -s $(TOP_RESULTS)/5_rec_nets.txt ]; then \
+	  ROUTE_STEM=5_rec $(TOP_FIX_ROUTE) $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/route_changed.tcl \
+	    RUN_LOG_NAME_STEM=5_5_setup_route > /dev/null || { grep -h 'ERROR\|^Error' $(TOP_LOGS)/5_5_setup_route.log; exit 1; }; \
+	  grep -h '^Changed-net routing' $(TOP_LOGS)/5_5_setup_route.log; \
+	  ROUTE_STEM=5_rec ROUTE_DETAILED=1 $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/splice_fill.tcl \
+	    RUN_LOG_NAME_STEM=5_5_setup_splice > /dev/null || { grep -h 'ERROR\|^Error' $(TOP_LOGS)/5_5_setup_splice.log; exit 1; }; \
+	  grep -h '^Splice' $(TOP_LOGS)/5_5_setup_splice.log; fi
 	$(TOP_SINK_SETTINGS) $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/clock_sinks.tcl RUN_LOG_NAME_STEM=5_5_clock_sinks \
 	  > /dev/null || { grep -h 'ERROR\|^Error' $(TOP_LOGS)/5_5_clock_sinks.log; exit 1; }
 	grep -h '^Clock sinks' $(TOP_LOGS)/5_5_clock_sinks.log
@@ -113,8 +129,8 @@ $(TOP_SINK_STAMP): | $(TOP_FIX_STAMP)
 	    RUN_LOG_NAME_STEM=5_5_clock_splice > /dev/null || { grep -h 'ERROR\|^Error' $(TOP_LOGS)/5_5_clock_splice.log; exit 1; }; \
 	  grep -h '^Splice' $(TOP_LOGS)/5_5_clock_splice.log; fi
 	$(foreach round,$(SINK_RECHECK_ROUNDS),$(call fix_recheck,$(TOP_FLOW),$(TOP_LOGS),$(TOP_RESULTS),5_clk_r$(round),$(call sink_lists,$(round)),$(call sink_blockages,$(round)),$(TOP_FIX_ROUTE))$(newline)	)
-	$(call pair_round,$(TOP_FLOW),$(TOP_LOGS),$(TOP_RESULTS),5_clk,5_clk_prior_nets.txt 5_clk_nets.txt 5_clk_r*_nets.txt,\
+	$(call pair_round,$(TOP_FLOW),$(TOP_LOGS),$(TOP_RESULTS),5_clk,5_clk_prior_nets.txt 5_rec_nets.txt 5_clk_nets.txt 5_clk_r*_nets.txt,\
 	  5_clk_prior_blockages.txt 5_clk_r*_blockages.txt,$(TOP_FIX_ROUTE))
-	if [ -s $(TOP_RESULTS)/5_clk_nets.txt ] || ls $(TOP_RESULTS)/5_clk_r*_nets.txt $(TOP_RESULTS)/5_clk_pair_nets.txt \
+	if [ -s $(TOP_RESULTS)/5_clk_nets.txt ] || [ -s $(TOP_RESULTS)/5_rec_nets.txt ] || ls $(TOP_RESULTS)/5_clk_r*_nets.txt $(TOP_RESULTS)/5_clk_pair_nets.txt \
 	  > /dev/null 2>&1; then cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc && $(TOP_FLOW) do-6_report do-gds; fi
 	touch $@

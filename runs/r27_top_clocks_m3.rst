@@ -1,0 +1,97 @@
+Top clocks in the flow: k3's balance, a fed gate and the clock-sink stage (k4, m3, m4)
+=====================================================================================
+
+The top's sign-off t8 was open on its clock check alone: port skew 81.9 ps
+at SS against 62.5 ps, and clock slew up to 121 ps at TT on 23 register
+pins against 60 ps. Flat timing s8 missed hold at SS by 12.9 ps at
+``scan_in[7]`` to ``u_weight_ingress.port_data[23]/SI``. This record covers
+the third attempt at the port skew (after k1 and k3, :doc:`r23_top_clock_study_k1`
+and :doc:`r25_top_clock_study_k3`), the first at the clock slew by a stage
+of its own, and the flow-side hold floor for flat timing.
+
+Changes
+-------
+
+* Commit ``4c88e9c``: k3's patch in the flow (gate copies for registers
+  beyond 100 um of their gate's median, late clock gates lifted toward the
+  column tap, early port leaves delayed by whole stages, each step measured
+  on global routes), and in the top's SDC, for the flow only, a hold floor:
+  the core inputs' earliest arrival is 50 ps before the top's mean clock
+  arrival (the 40 ps by which the flat mean lay earlier in s8, and 10 ps
+  spare). Sign-off reads the budgets unchanged.
+* Commit ``d08a084``: a gate lifted to its column's tap is fed by a chain of
+  ``CLOCK_TRUNK_BUFFER`` cells, one each ``CLOCK_REPEATER_SPACING`` (60 um)
+  from beside the tap's driver along a path through the channels. Study k4
+  (the chain applied to k3's global-routed database, one typical corner):
+  the egress output gate's clock pin from 271.3 ps of slew to 43.0 ps,
+  ``u_partition_6/clk`` from 80.4 ps to 41.8 ps, and partitions 2 and 6 at
+  equal arrival (468.8 and 468.6 ps, 479.8 and 471.5 before).
+* Commit ``9e5cfad``: a clock-sink stage after the top's fix stage
+  (``scripts/clock_sinks.tcl``): at the typical corner, with the fix
+  stage's extraction, each register clock pin over 48 ps (80% of the
+  limit) gets a ``BUFx4_ASAP7_75t_SL`` of its own beside its register; only
+  the nets on the new buffers, and those crossing them on M1 and M2, are
+  routed again (stem ``5_clk``), with the recheck rounds after them.
+  Hardened partitions' clock pins are reported and left. By hand on a copy
+  of t8's top: ``Clock sinks: worst clock pin slew 121.2 ps at the typical
+  corner, 26 register pins over 48 ps``, the pins of t8's miss (20 of them
+  ``u_weight_west_b.main_data[*]``, four egress bit-128 registers, one APB
+  register); ``Clock sinks: 26 buffers, 70 nets to route with 1237
+  guides``; ``Changed-net routing: 70 changed nets, 0 unrouted, 0
+  violations``; ``Splice: 70 wires copied``. A check of the slews after the
+  splice in a session of its own read no parasitics from its own extraction
+  (every partition clock pin at the same 19.2 ps) and is not counted.
+
+Run m3: ``make signoff`` from a clean clone of ``d08a084``
+-----------------------------------------------------------
+
+Started 00:34; the partition's part is unchanged from p6.
+
+* Partition sign-off: ``SIGNOFF PASS precoder_partition: 28 passed``
+  (recorded figures equal p6's).
+* Top tree stage (``4_1_cts.log``): gate copies for four egress gates (one
+  register each) and ``u_weight_west_b.u_main_gate`` (23 of 138
+  registers); column trims of -5, -5, -6 and -4 stages. ``Port registers
+  after the trim: 418, mean 903.0 ps, worst 93.0 ps from it, 271 over 62.5
+  ps``; the egress output gate lifted five levels to ``clock_branch_2_0``
+  and ``fed by 4 buffers over 261 um from clock_column_2``; ``after the
+  gates: ... worst 76.5 ps, 62 over``; port leaves in eight rounds (11, 11,
+  27, 3, 2, 1, 3, 4 stages); ``after the leaves: 418, mean 895.0 ps, worst
+  53.6 ps from it, 0 over 62.5 ps``.
+* Global routing with repair (``5_1_grt.log``): setup repair from -125.9
+  ps (a scan-shift path with scan enable free in the flow) to -4.1 ps at
+  one endpoint; hold repair of 481 endpoints (worst -44.9 ps, the flow's
+  floor included) with 275 buffers to +1.9 ps; 27 minutes.
+* Measured on its global routes, one corner a session (k3's script, the
+  flow's SDC): port registers at SS 414, worst +39.5 ps late
+  (``u_weight_ingress.port_data[107]``), 0 over 45 ps; groups egress -19.0,
+  weight ingress +15.9, snapshot ingress +3.4 ps; at FF worst +35.6 ps.
+  Clock pins over 60 ps at TT: one, ``u_snapshot_ingress.dropped/CLK`` at
+  118.2 ps: the tree builder hung it on ``clknet_2_2_0_clock_registers_1_regs``,
+  a BUFx8 net that also drives eight leaf buffers over 130 um. That miss is
+  what the clock-sink stage was written for; m3 itself does not have it.
+  Setup at SS -12.6 ps (snapshot input ``port_data[31]`` -8.3 ps, with the
+  hold floor's buffers); hold at FF against the floor -12.2 ps at a weight
+  input (+37.8 ps against sign-off's budget).
+* Detailed routing: 0 router markers, 43 minutes; the final report of the
+  routed top read setup +22.7 ps.
+* Fix stage: ``Routed database: 23 slew, 0 capacitance violations, setup
+  22.7 ps, hold -10.0 ps`` (the flow's SDC, with its floor); ``Repair: 383
+  cells added, 8 cells resized``; ``After repair, with new nets estimated:
+  0 slew, 0 capacitance violations, setup 15.7 ps, hold 5.1 ps``; 1,063
+  nets routed (6 markers in that session); recheck rounds 177, 58, 34, 33,
+  18, 16, 13, 9 markers, the eighth round's nets routed with no check
+  after it. The rounds did not converge: several markers were shorts
+  between one routed net and held ones (``net16424`` against four nets in
+  round 6).
+* The final report after the fix stage: **setup -111.9 ps** at SS, 3
+  endpoints, worst ``s_axis_wgt_tdata[105]`` to
+  ``u_weight_ingress.port_data[105]/D``: eight BUFx2 hold buffers (about
+  44 ps each at SS) and a 184 ps wire to the register. Diagnosis: the
+  flow's hold floor of 50 ps applies at both corners, while at FF the flat
+  mean lies about 25 ps earlier; the hold repairs at global routing and in
+  the fix stage met the floor at FF with BUFx2 chains that SS setup cannot
+  carry (the weight inputs' setup slack at global routing was +46.6 ps).
+  The floor was the wrong fix at FF; it is the cause of this miss.
+* m3 was stopped when its top's fix stamp appeared (04:22), so that m4
+  could run the clock-sink stage; its top has no sign-off of its own.

@@ -1,0 +1,128 @@
+# SETUP RECOVERY AT THE TOP'S INPUTS
+# The flow's hold floor on the core inputs (their earliest arrival 50 ps before the top's mean clock
+# arrival, at both corners, for flat timing) made the hold repairs string up to eight BUFx2 on some
+# weight inputs. At FF the flat mean lies only about 25 ps earlier, and each BUFx2 costs about 44 ps at
+# SS: run m3's routed top read -111.9 ps of setup at SS from s_axis_wgt_tdata[105] after its fix stage.
+# Here the routed top is timed at both corners with a floor of RECOVERY_FLOOR ps, setup is repaired
+# (its moves may take buffers out of a path), then hold again with the fix stage's margin, and only the
+# nets on changed cells are routed again (stem 5_rec).
+source $::env(SCRIPTS_DIR)/util.tcl
+set start_time [clock seconds]
+set scripts [file dirname [file normalize [info script]]]
+# The flow's libraries at both corners, and the project's SDC in place of the flow's written one
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_1_fill.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# The floor for this stage, on the same ports as the SDC's
+set core [at_mean_arrival clk]
+set floor_ports [get_ports {s_axis_wgt_tdata[*] s_axis_wgt_tvalid s_axis_wgt_tlast s_axis_wgt_tuser[*] m_axis_prj_tready
+  s_axis_snp_tdata[*] s_axis_snp_tvalid s_axis_snp_tlast s_axis_snp_tuser[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+  scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$core -min $::env(RECOVERY_FLOOR) $floor_ports
+
+proc violations {} {
+  return [format "setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+puts "Setup recovery, before: [violations]"
+
+remove_fillers
+array set before {}
+array set nets_of {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [[$inst getMaster] getName]
+  set names {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend names [[$iterm getNet] getName]
+    }
+  }
+  set nets_of([$inst getName]) $names
+}
+global_route -start_incremental -allow_congestion
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -setup_margin $::env(RECOVERY_SETUP_MARGIN) -skip_gate_cloning -verbose
+puts "Setup recovery, after setup repair: [violations]"
+repair_timing -hold -hold_margin $::env(RECOVERY_HOLD_MARGIN) -setup_margin 0 -verbose
+puts "Setup recovery, after hold repair: [violations]"
+
+set changed_insts {}
+set removed {}
+array set now {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now($name) 1
+  if {![info exists before($name)] || $before($name) ne [[$inst getMaster] getName]} {
+    lappend changed_insts $inst
+  }
+}
+foreach name [array names before] {
+  if {![info exists now($name)]} {
+    lappend removed $name
+  }
+}
+
+# Only the new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $changed_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# ROUTING HAND-OFF
+# Nets on changed cells lose their wires, and so do nets that a removed buffer joined (their wires end
+# on the removed cell's pins) and nets that cross a changed cell on M1 or M2.
+source $scripts/route_handoff.tcl
+set rerouted {}
+foreach inst $changed_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $rerouted $net] < 0} {
+      lappend rerouted $net
+    }
+  }
+}
+foreach name $removed {
+  foreach net_name $nets_of($name) {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $rerouted $net] < 0} {
+      lappend rerouted $net
+    }
+  }
+}
+foreach net [nets_over_cells $changed_insts {M1 M2}] {
+  if {[lsearch -exact $rerouted $net] < 0} {
+    lappend rerouted $net
+  }
+}
+foreach net $rerouted {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -allow_congestion
+global_connect
+set guides [write_route_handoff $rerouted 5_rec]
+puts [format "Setup recovery: %d cells added or resized, %d removed, %d nets to route with %d guides, %.0f s" \
+  [llength $changed_insts] [llength $removed] [llength $rerouted] $guides [expr {[clock seconds] - $start_time}]]
