@@ -96,9 +96,11 @@ $(TOP_ROUTE_STAMP): | $(TOP_GRT_STAMP)
 # FIX STAGE
 # Slew, capacitance and hold repair on the extracted routed top, with only the changed nets routed again
 # (scripts/fix_stage.tcl). make top ends with it.
+# The fix stage's result is kept as 5_fix_final.*, from which the stage after it always starts.
 $(TOP_FIX_STAMP): | $(TOP_ROUTE_STAMP)
-	rm -f $(TOP_WORK)/stamps/fix-*
+	rm -f $(TOP_WORK)/stamps/fix-* $(TOP_RESULTS)/5_fix_final.*
 	$(call fix_stage,$(TOP_FLOW),$(TOP_LOGS),$(TOP_RESULTS),$(TOP_FIX_MARGINS),$(TOP_FIX_ROUTE))
+	for x in odb sdc spef v gds; do cp $(TOP_RESULTS)/6_final.$$x $(TOP_RESULTS)/5_fix_final.$$x; done
 	touch $@
 
 # CLOCK SINK STAGE
@@ -106,6 +108,9 @@ $(TOP_FIX_STAMP): | $(TOP_ROUTE_STAMP)
 # under the stem 5_clk, then the final report and GDS again when anything was routed.
 $(TOP_SINK_STAMP): | $(TOP_FIX_STAMP)
 	rm -f $(TOP_WORK)/stamps/sinks-* $(TOP_RESULTS)/done_recheck $(TOP_RESULTS)/5_clk* $(TOP_RESULTS)/5_rec*
+	test -f $(TOP_RESULTS)/5_fix_final.odb || { echo "FAIL no 5_fix_final.odb: run the top's fix stage again"; exit 1; }
+	for x in odb sdc spef v gds; do cp $(TOP_RESULTS)/5_fix_final.$$x $(TOP_RESULTS)/6_final.$$x; done
+	cp $(TOP_RESULTS)/5_fix_final.odb $(TOP_RESULTS)/6_1_fill.odb && cp $(TOP_RESULTS)/5_fix_final.sdc $(TOP_RESULTS)/6_1_fill.sdc
 	cd $(TOP_RESULTS) && cat 5_fix_nets.txt $$(ls 5_fix_r*_nets.txt 2> /dev/null) > 5_clk_prior_nets.txt \
 	  && cat /dev/null $$(ls 5_fix_r*_blockages.txt 2> /dev/null) > 5_clk_prior_blockages.txt
 	$(TOP_RECOVERY_SETTINGS) $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/setup_recovery.tcl \
