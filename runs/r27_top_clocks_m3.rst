@@ -95,3 +95,34 @@ Started 00:34; the partition's part is unchanged from p6.
   The floor was the wrong fix at FF; it is the cause of this miss.
 * m3 was stopped when its top's fix stamp appeared (04:22), so that m4
   could run the clock-sink stage; its top has no sign-off of its own.
+
+Run m4: ``make signoff`` from a clean clone of ``0949254`` (stopped)
+-------------------------------------------------------------------
+
+Started at 04:23 by a watcher script when m3's fix stamp appeared; it reused
+m3's stages up to the fix stage.
+
+* Clock-sink stage: ``Clock sinks: worst clock pin slew 94.5 ps at the
+  typical corner, 4 register pins over 48 ps`` (``u_weight_ingress.port_data[119]``
+  and ``[124]`` at 94.5 and 94.2 ps, ``u_snapshot_ingress.dropped`` at
+  92.1 ps, ``u_reset_control.u_apb_in_clk_sync.output_2`` at 60.4 ps);
+  ``4 buffers, 14 nets to route``; ``Changed-net routing: 14 changed nets,
+  0 unrouted, 0 violations``. Its rounds, which also judge the fix stage's
+  nets: 25, 21, 16 markers (2 nets in the third).
+* Stopped at 04:47 by hand, in its third round and during the partition's
+  sign-off, once the setup miss above was diagnosed: its sign-off would
+  have judged a top with -111.9 ps of setup.
+
+Hand steps before m5
+--------------------
+
+* m3's fix stage ended before the fix recipe kept its result, so
+  ``5_fix_final.{odb,sdc,spef,v,gds}`` were copied by hand from m3's
+  ``6_final.*`` (04:17 and 04:22, untouched by m4, which had not reached its
+  final report).
+* Setup recovery was tried on a copy of m3's fixed top (``build/dbg/rec``):
+  ``Setup recovery, before: setup -116.0 ps, hold 3.9 ps``; ``after setup
+  repair: setup 6.6 ps, hold 3.9 ps``; ``after hold repair: setup 6.6 ps,
+  hold 9.0 ps`` (the stage's floor of 25 ps included); ``23 cells added or
+  resized, 0 removed, 63 nets to route``; ``Changed-net routing: 63 changed
+  nets, 0 unrouted, 0 violations``; ``Splice: 63 wires copied``.
