@@ -126,3 +126,29 @@ Hand steps before m5
   hold 9.0 ps`` (the stage's floor of 25 ps included); ``23 cells added or
   resized, 0 removed, 63 nets to route``; ``Changed-net routing: 63 changed
   nets, 0 unrouted, 0 violations``; ``Splice: 63 wires copied``.
+
+Run m5: ``make signoff`` from a clean clone of ``04b9463``
+---------------------------------------------------------
+
+Started 04:48; it reused m3's stages up to the fix stage (and its hand-made
+snapshot).
+
+* Setup recovery: ``before: setup -116.0 ps, hold 3.9 ps``; ``after hold
+  repair: setup 6.6 ps, hold 9.0 ps``; ``23 cells added or resized, 0
+  removed, 63 nets``; ``Changed-net routing: 63 changed nets, 0 unrouted,
+  0 violations``.
+* Clock sinks: ``worst clock pin slew 94.5 ps at the typical corner, 4
+  register pins over 48 ps``; ``4 buffers, 17 nets``; ``Changed-net
+  routing: 17 changed nets, 0 unrouted, 0 violations``.
+* Rounds, judging the fix stage's nets too: 44, then 10 markers after the
+  third (``Recheck 5_clk_r3: 10 markers on changed nets in 53 boxes, 4
+  signal nets``).
+* Pair round: ``Recheck 5_clk_pair: 6 markers``; ``Pair round 5_clk_pair: 2
+  nets chosen by the check, 6 nets at its markers in all``; the router's
+  session ended with 12 markers; ``Recheck 5_clk_last: 19 markers on
+  changed nets`` (8 shorts, 6 end-of-line keep-out, 3 corner spacing, one
+  cut spacing, one end-of-line spacing). At the top the pair round made
+  more markers than it removed: the markers there were shorts and spacing
+  against held nets, not one marker handed between two pins as at the ECO.
+  The next step is the ordinary rounds to the end (the third had brought
+  44 to 10) and the pair round only for markers on earlier blockages.
