@@ -47,7 +47,7 @@ TOP_SINK_SETTINGS := CLOCK_SINK_SLEW=48 CLOCK_SINK_BUFFER=BUFx4_ASAP7_75t_SL
 # (scripts/setup_recovery.tcl): the flow SDC's 50 ps at both corners made BUFx2 chains that SS setup
 # could not carry (run m3: -111.9 ps; on a copy of its fixed top this step read +6.6 ps setup and +9.0 ps
 # hold, floor included).
-TOP_RECOVERY_SETTINGS := RECOVERY_FLOOR=-25 RECOVERY_SETUP_MARGIN=5 RECOVERY_HOLD_MARGIN=8
+TOP_RECOVERY_SETTINGS := RECOVERY_FLOOR=-25 RECOVERY_SLEW_MARGIN=20 RECOVERY_SETUP_MARGIN=5 RECOVERY_HOLD_MARGIN=8
 TOP_SINK_STAMP := $(TOP_WORK)/stamps/sinks-$(call hash,scripts/setup_recovery.tcl scripts/clock_sinks.tcl scripts/pair_route.tcl,\
   $(notdir $(TOP_FIX_STAMP)) $(TOP_RECOVERY_SETTINGS) $(TOP_SINK_SETTINGS) $(SINK_RECHECK_ROUNDS))
 # Its rounds also judge the nets of the fix stage and its rounds (5_clk_prior_nets.txt), since a fix

@@ -1,4 +1,4 @@
-# SETUP RECOVERY AT THE TOP'S INPUTS
+# SLEW AND SETUP RECOVERY AT THE TOP
 # The flow's hold floor on the core inputs (their earliest arrival 50 ps before the top's mean clock
 # arrival, at both corners, for flat timing) made the hold repairs string up to eight BUFx2 on some
 # weight inputs. At FF the flat mean lies only about 25 ps earlier, and each BUFx2 costs about 44 ps at
@@ -54,6 +54,11 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental -allow_congestion
 set_dont_use $::env(DONT_USE_CELLS)
+# Slew on the extracted wires first: the fix stage's repair judged its new nets by estimate, and sign-off of
+# m5 read 386 ps at SS on u_weight_west_b.u_main_gate.u_cell_copy/SE, 170 um from the BUFx2 that the fix
+# stage had put on that scan enable net.
+repair_design -slew_margin $::env(RECOVERY_SLEW_MARGIN) -cap_margin $::env(RECOVERY_SLEW_MARGIN) -verbose
+puts "Setup recovery, after slew repair: [violations], [sta::max_slew_violation_count] slew violations"
 repair_timing -setup -setup_margin $::env(RECOVERY_SETUP_MARGIN) -skip_gate_cloning -verbose
 puts "Setup recovery, after setup repair: [violations]"
 repair_timing -hold -hold_margin $::env(RECOVERY_HOLD_MARGIN) -setup_margin 0 -verbose
