@@ -564,3 +564,25 @@ changed the design are beside this file.
      - 
      - 
      - 
+   * - m4
+     - ``make signoff`` from a clean clone of ``0949254``: the clock-sink
+       stage on m3's fixed top (:doc:`r27_top_clocks_m3`)
+     - stopped in its third round for m3's setup miss
+     - -0.112 (top, fixed)
+     - -0.166
+     - 
+     - 
+     - 
+     - 
+   * - m5
+     - ``make signoff`` from a clean clone of ``04b9463``: setup recovery,
+       clock sinks, rounds and pair round on m3's fixed top
+       (:doc:`r27_top_clocks_m3`)
+     - partition SIGNOFF PASS; top sign-off fails routing, LVS (4 shorts at
+       one place) and one slew pin, clocks open on port skew 62.7 ps
+     - +0.007 (top, recovery)
+     - 
+     - +0.015 (flat, SS)
+     - 
+     - 19 markers, 8 shorts (top)
+     - 

@@ -152,3 +152,32 @@ snapshot).
   against held nets, not one marker handed between two pins as at the ECO.
   The next step is the ordinary rounds to the end (the third had brought
   44 to 10) and the pair round only for markers on earlier blockages.
+* Final report of m5's top (the flow's SDC, floor 50 ps): setup -30.0 ps,
+  145 endpoints, snapshot inputs against a reference register that moved;
+  sign-off, which reads the budgets without the floor, passes setup and
+  hold.
+* Partition sign-off: ``SIGNOFF PASS precoder_partition: 28 passed``.
+* Top sign-off (``build/signoff/precoder_top``), as far as it had come at
+  06:00: slack 36 of 36, corners, power, IR, gatesim, RTL, coverage,
+  mutants, equivalence, crossings, SDC, constrained and exceptions pass;
+  ``OPEN clocks 13 of 16``: ``port_skew/func/SS/clk: 0.062745 ns (at most
+  0.0625), u_weight_ingress.port_data[91]$_SDFF_PN0_/CLK at 0.8554, mean
+  0.7926; 5 of 428 port registers over``, 63.5 ps at TT (11 over), 65.0 ps
+  at FF (16 over); clock slew passes. ``FAIL routing 4 of 13``: 19 markers
+  and ``8 shorts``, all between (399.0, 10.4) and (402.1, 20.0) um, at the
+  south pins where the weight inputs' hold buffers stand (``s_axis_wgt_tdata[108]``
+  among the nets). ``FAIL lvs 6 of 7``: ``4 shorts``, the same place.
+  ``FAIL electrical 7 of 13``: ``u_weight_west_b.u_main_gate.u_cell_copy/SE
+  0.3859 ns (at most 0.32)`` at SS, the gate copy 170 um from the BUFx2
+  that the fix stage put on its scan-enable net (the fix stage judged its
+  new nets by estimate).
+* Flat timing (m5's own scripts): func SS setup +27.5 ps (+114.1 ps across
+  partition edges), hold **+15.4 ps** (+37.4 ps across edges); shift SS
+  hold +24.5 ps. The floor did what it was for: s8 read -12.9 ps.
+
+After m5 (commit after ``04b9463``): the recovery step repairs slew on the
+extracted wires first; on the copy of m3's fixed top it read ``0 slew
+violations`` and the same setup and hold. The crowd at (400, 11) um has
+its cause in the 50 ps floor at FF; the SDC's floor goes to 25 ps only with
+a rebuild of the top from synthesis (about four hours), which this session
+could not run.
