@@ -48,7 +48,7 @@ TOP_SINK_SETTINGS := CLOCK_SINK_SLEW=48 CLOCK_SINK_BUFFER=BUFx4_ASAP7_75t_SL
 # could not carry (run m3: -111.9 ps; on a copy of its fixed top this step read +6.6 ps setup and +9.0 ps
 # hold, floor included).
 TOP_RECOVERY_SETTINGS := RECOVERY_FLOOR=-25 RECOVERY_SLEW_MARGIN=20 RECOVERY_SETUP_MARGIN=5 RECOVERY_HOLD_MARGIN=8
-TOP_SINK_STAMP := $(TOP_WORK)/stamps/sinks-$(call hash,scripts/setup_recovery.tcl scripts/clock_sinks.tcl scripts/pair_route.tcl,\
+TOP_SINK_STAMP := $(TOP_WORK)/stamps/sinks-$(call hash,scripts/setup_recovery.tcl scripts/clock_sinks.tcl scripts/stage_edits.tcl scripts/pair_route.tcl,\
   $(notdir $(TOP_FIX_STAMP)) $(TOP_RECOVERY_SETTINGS) $(TOP_SINK_SETTINGS) $(SINK_RECHECK_ROUNDS))
 # Its rounds also judge the nets of the fix stage and its rounds (5_clk_prior_nets.txt), since a fix
 # stage can end its eight rounds with markers left (run m3: 177, 58, 34, 33 markers in its first four);
@@ -103,6 +103,18 @@ $(TOP_FIX_STAMP): | $(TOP_ROUTE_STAMP)
 	for x in odb sdc spef v gds; do cp $(TOP_RESULTS)/6_final.$$x $(TOP_RESULTS)/5_fix_final.$$x; done
 	touch $@
 
+# $(call sink_route,stem,log stem): the stem's changed nets routed with every other wire held and spliced,
+# when the stem's list holds any
+define sink_route
+if [ -s $(TOP_RESULTS)/$(1)_nets.txt ]; then \
+  ROUTE_STEM=$(1) $(TOP_FIX_ROUTE) $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/route_changed.tcl \
+    RUN_LOG_NAME_STEM=$(2)_route > /dev/null || { grep -h 'ERROR\|^Error' $(TOP_LOGS)/$(2)_route.log; exit 1; }; \
+  grep -h '^Changed-net routing' $(TOP_LOGS)/$(2)_route.log; \
+  ROUTE_STEM=$(1) ROUTE_DETAILED=1 $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/splice_fill.tcl \
+    RUN_LOG_NAME_STEM=$(2)_splice > /dev/null || { grep -h 'ERROR\|^Error' $(TOP_LOGS)/$(2)_splice.log; exit 1; }; \
+  grep -h '^Splice' $(TOP_LOGS)/$(2)_splice.log; fi
+endef
+
 # CLOCK SINK STAGE
 # On the fixed top: setup recovery, then clock-sink buffers, the changed nets' routing and splice, the recheck rounds and the pair round
 # under the stem 5_clk, then the final report and GDS again when anything was routed.
@@ -116,23 +128,11 @@ $(TOP_SINK_STAMP): | $(TOP_FIX_STAMP)
 	$(TOP_RECOVERY_SETTINGS) $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/setup_recovery.tcl \
 	  RUN_LOG_NAME_STEM=5_5_setup_recovery > /dev/null || { grep -h 'ERROR\|^Error' $(TOP_LOGS)/5_5_setup_recovery.log; exit 1; }
 	grep -h '^Setup recovery' $(TOP_LOGS)/5_5_setup_recovery.log
-	if [ -s $(TOP_RESULTS)/5_rec_nets.txt ]; then \
-	  ROUTE_STEM=5_rec $(TOP_FIX_ROUTE) $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/route_changed.tcl \
-	    RUN_LOG_NAME_STEM=5_5_setup_route > /dev/null || { grep -h 'ERROR\|^Error' $(TOP_LOGS)/5_5_setup_route.log; exit 1; }; \
-	  grep -h '^Changed-net routing' $(TOP_LOGS)/5_5_setup_route.log; \
-	  ROUTE_STEM=5_rec ROUTE_DETAILED=1 $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/splice_fill.tcl \
-	    RUN_LOG_NAME_STEM=5_5_setup_splice > /dev/null || { grep -h 'ERROR\|^Error' $(TOP_LOGS)/5_5_setup_splice.log; exit 1; }; \
-	  grep -h '^Splice' $(TOP_LOGS)/5_5_setup_splice.log; fi
+	$(call sink_route,5_rec,5_5_setup)
 	$(TOP_SINK_SETTINGS) $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/clock_sinks.tcl RUN_LOG_NAME_STEM=5_5_clock_sinks \
 	  > /dev/null || { grep -h 'ERROR\|^Error' $(TOP_LOGS)/5_5_clock_sinks.log; exit 1; }
 	grep -h '^Clock sinks' $(TOP_LOGS)/5_5_clock_sinks.log
-	if [ -s $(TOP_RESULTS)/5_clk_nets.txt ]; then \
-	  ROUTE_STEM=5_clk $(TOP_FIX_ROUTE) $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/route_changed.tcl \
-	    RUN_LOG_NAME_STEM=5_5_clock_route > /dev/null || { grep -h 'ERROR\|^Error' $(TOP_LOGS)/5_5_clock_route.log; exit 1; }; \
-	  grep -h '^Changed-net routing' $(TOP_LOGS)/5_5_clock_route.log; \
-	  ROUTE_STEM=5_clk ROUTE_DETAILED=1 $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/splice_fill.tcl \
-	    RUN_LOG_NAME_STEM=5_5_clock_splice > /dev/null || { grep -h 'ERROR\|^Error' $(TOP_LOGS)/5_5_clock_splice.log; exit 1; }; \
-	  grep -h '^Splice' $(TOP_LOGS)/5_5_clock_splice.log; fi
+	$(call sink_route,5_clk,5_5_clock)
 	$(foreach round,$(SINK_RECHECK_ROUNDS),$(call fix_recheck,$(TOP_FLOW),$(TOP_LOGS),$(TOP_RESULTS),5_clk_r$(round),$(call sink_lists,$(round)),$(call sink_blockages,$(round)),$(TOP_FIX_ROUTE))$(newline)	)
 	$(call pair_round,$(TOP_FLOW),$(TOP_LOGS),$(TOP_RESULTS),5_clk,5_clk_prior_nets.txt 5_rec_nets.txt 5_clk_nets.txt 5_clk_r*_nets.txt,\
 	  5_clk_prior_blockages.txt 5_clk_r*_blockages.txt,$(TOP_FIX_ROUTE))

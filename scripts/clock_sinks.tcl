@@ -87,34 +87,16 @@ foreach entry $over {
 }
 
 # Only the new buffers move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $changed_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+source $scripts/route_handoff.tcl
+source $scripts/stage_edits.tcl
+legalize_changed $changed_insts
 
 # ROUTING HAND-OFF
 # The nets on the new buffers lose their wires, and so does every net whose wires cross one on M1 or M2.
-source $scripts/route_handoff.tcl
-set rerouted {}
-foreach inst $changed_insts {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [lsearch -exact $rerouted $net] >= 0} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend rerouted $net
+set rerouted [signal_nets_of $changed_insts]
+foreach net $rerouted {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 foreach net [nets_over_cells $changed_insts {M1 M2}] {

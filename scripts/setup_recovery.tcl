@@ -81,33 +81,14 @@ foreach name [array names before] {
 }
 
 # Only the new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $changed_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+source $scripts/route_handoff.tcl
+source $scripts/stage_edits.tcl
+legalize_changed $changed_insts
 
 # ROUTING HAND-OFF
 # Nets on changed cells lose their wires, and so do nets that a removed buffer joined (their wires end
 # on the removed cell's pins) and nets that cross a changed cell on M1 or M2.
-source $scripts/route_handoff.tcl
-set rerouted {}
-foreach inst $changed_insts {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $rerouted $net] < 0} {
-      lappend rerouted $net
-    }
-  }
-}
+set rerouted [signal_nets_of $changed_insts]
 foreach name $removed {
   foreach net_name $nets_of($name) {
     set net [$block findNet $net_name]
