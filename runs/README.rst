@@ -586,3 +586,13 @@ changed the design are beside this file.
      - 
      - 19 markers, 8 shorts (top)
      - 
+   * - ci10
+     - ``.ci/run`` from a clean clone of ``fe27df2``, empty HOME, beside
+       m5's top sign-off
+     - CI, 14 of 14 parts pass in 1,199 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
