@@ -181,3 +181,20 @@ violations`` and the same setup and hold. The crowd at (400, 11) um has
 its cause in the 50 ps floor at FF; the SDC's floor goes to 25 ps only with
 a rebuild of the top from synthesis (about four hours), which this session
 could not run.
+
+m5's verdicts (06:40)
+---------------------
+
+* ``SIGNOFF PASS precoder_partition: 28 passed``.
+* ``SIGNOFF FAIL precoder_top (not signed off): 24 passed; failed: routing,
+  drc, lvs, electrical; open: clocks``. DRC: ``rule/M2.S.6: 2`` at (401.25,
+  11.21) and (399.01, 11.01) um, ``rule/M3.S.6: 1`` at (402.08, 19.95) um,
+  ``rule/M4.S.2: 2`` at (399.99, 11.77) and (400.03, 11.77) um; ``stock
+  blocks have none``: the same place as the routing markers and shorts.
+  Figures recorded in ``runs/signoff.csv``: setup +6.9 ps, hold +3.6 ps,
+  power 394.07 mW, cell area 5,081 um2, wire 624,786 um.
+* Own scripts: flat timing passes in all four mode-corner pairs; scan shift
+  and four-state simulation pass; the clock check fails as before (SS 695.1
+  to 952.5 ps, skew 257.5 ps; FF to 642.9 ps, skew 175.4 ps); the cell check
+  passes (SLVT 13.22%, IR summed 2.098% and 1.910%). make ended with an
+  error for the top's sign-off and the clock check.

@@ -12,20 +12,6 @@ precoder_partition,setup_slack_ns,0.027475
 precoder_partition,synth_cells,69507
 precoder_partition,timed_endpoints,60587
 precoder_partition,wire_length_um,504190
-precoder_top,bench_slot_cycles,49442
-precoder_top,cell_area_um2,5003.32
-precoder_top,core_area_um2,299108
-precoder_top,die_area_um2,311255
-precoder_top,excepted_endpoints,332
-precoder_top,exceptions,16
-precoder_top,hold_slack_ns,0.0047
-precoder_top,max_delays_ns,1.25
-precoder_top,period_ns,1.25
-precoder_top,power_mw,393.907
-precoder_top,setup_slack_ns,0.042631
-precoder_top,synth_cells,28287
-precoder_top,timed_endpoints,29076
-precoder_top,wire_length_um,619188
 precoder_partition_eco,bench_slot_cycles,49442
 precoder_partition_eco,cell_area_um2,12077.9
 precoder_partition_eco,core_area_um2,30801.8
@@ -39,3 +25,17 @@ precoder_partition_eco,setup_slack_ns,0.025856
 precoder_partition_eco,synth_cells,69543
 precoder_partition_eco,timed_endpoints,60583
 precoder_partition_eco,wire_length_um,505198
+precoder_top,bench_slot_cycles,49442
+precoder_top,cell_area_um2,5081.42
+precoder_top,core_area_um2,299108
+precoder_top,die_area_um2,311255
+precoder_top,excepted_endpoints,332
+precoder_top,exceptions,16
+precoder_top,hold_slack_ns,0.003633
+precoder_top,max_delays_ns,1.25
+precoder_top,period_ns,1.25
+precoder_top,power_mw,394.073
+precoder_top,setup_slack_ns,0.006902
+precoder_top,synth_cells,28287
+precoder_top,timed_endpoints,29086
+precoder_top,wire_length_um,624786
