@@ -54,10 +54,13 @@ set core [at_mean_arrival clk]
 set bus [at_mean_arrival pclk]
 # The top alone takes the mean over its own registers; across both levels the partitions' registers
 # count too, and that mean lay 40 ps earlier at SS (run s8: a scan input held +30.2 ps at the top and
-# -12.9 ps flat). In the flow only, the core inputs' earliest arrival is 50 ps before the top's mean,
-# the 40 ps measured and 10 ps spare, at both corners (the flow has one SDC for both). Sign-off reads
-# the budgets as they are.
-set core_min_delay [expr {[info exists ::env(PRC_FLOW)] ? -50 : 0}]
+# -12.9 ps flat). In the flow only, the core inputs' earliest arrival is 25 ps before the top's mean.
+# The flow has one SDC for both corners and its hold repair is decided at FF, where the flat mean lies
+# about 25 ps earlier; at SS the same paths are slower by more than the 15 ps that remain. A floor of
+# 50 ps met FF with BUFx2 chains that SS setup could not carry (run m3: -111.9 ps) and that crowded the
+# south pins (run m5: routing, DRC and LVS markers within 4 um of one place). Sign-off reads the
+# budgets as they are.
+set core_min_delay [expr {[info exists ::env(PRC_FLOW)] ? -25 : 0}]
 
 # Weights in, projected weights out
 set weight_inputs [get_ports {s_axis_wgt_tdata[*] s_axis_wgt_tvalid s_axis_wgt_tlast s_axis_wgt_tuser[*] m_axis_prj_tready}]

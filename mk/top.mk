@@ -44,9 +44,9 @@ TOP_LOGS := $(TOP_WORK)/logs/asap7/precoder_top/base
 TOP_SINK_SETTINGS := CLOCK_SINK_SLEW=48 CLOCK_SINK_BUFFER=BUFx4_ASAP7_75t_SL
 # SETUP RECOVERY
 # Before the clock sinks, setup is repaired on the fixed top with the core inputs' hold floor at 25 ps
-# (scripts/setup_recovery.tcl): the flow SDC's 50 ps at both corners made BUFx2 chains that SS setup
-# could not carry (run m3: -111.9 ps; on a copy of its fixed top this step read +6.6 ps setup and +9.0 ps
-# hold, floor included).
+# (scripts/setup_recovery.tcl), the same floor as the flow SDC's. The SDC's earlier floor of 50 ps at
+# both corners made BUFx2 chains that SS setup could not carry (run m3: -111.9 ps; on a copy of its fixed
+# top this step read +6.6 ps setup and +9.0 ps hold, floor included).
 TOP_RECOVERY_SETTINGS := RECOVERY_FLOOR=-25 RECOVERY_SLEW_MARGIN=20 RECOVERY_SETUP_MARGIN=5 RECOVERY_HOLD_MARGIN=8
 TOP_SINK_STAMP := $(TOP_WORK)/stamps/sinks-$(call hash,scripts/setup_recovery.tcl scripts/clock_sinks.tcl scripts/stage_edits.tcl scripts/pair_route.tcl,\
   $(notdir $(TOP_FIX_STAMP)) $(TOP_RECOVERY_SETTINGS) $(TOP_SINK_SETTINGS) $(SINK_RECHECK_ROUNDS))
