@@ -1,7 +1,7 @@
 # SLEW AND SETUP RECOVERY AT THE TOP
-# The flow's hold floor on the core inputs (their earliest arrival 50 ps before the top's mean clock
-# arrival, at both corners, for flat timing) made the hold repairs string up to eight BUFx2 on some
-# weight inputs. At FF the flat mean lies only about 25 ps earlier, and each BUFx2 costs about 44 ps at
+# The flow's hold floor on the core inputs was once 50 ps before the top's mean clock arrival at both
+# corners, for flat timing, and the hold repairs strung up to eight BUFx2 on some weight inputs; the
+# flow SDC's floor is now 25 ps, the same as this stage's. At FF the flat mean lies only about 25 ps earlier, and each BUFx2 costs about 44 ps at
 # SS: run m3's routed top read -111.9 ps of setup at SS from s_axis_wgt_tdata[105] after its fix stage.
 # Here the routed top is timed at both corners with a floor of RECOVERY_FLOOR ps, setup is repaired
 # (its moves may take buffers out of a path), then hold again with the fix stage's margin, and only the
