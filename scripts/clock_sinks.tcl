@@ -93,21 +93,7 @@ legalize_changed $changed_insts
 
 # ROUTING HAND-OFF
 # The nets on the new buffers lose their wires, and so does every net whose wires cross one on M1 or M2.
-set rerouted [signal_nets_of $changed_insts]
-foreach net $rerouted {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-foreach net [nets_over_cells $changed_insts {M1 M2}] {
-  if {[lsearch -exact $rerouted $net] < 0} {
-    odb::dbWire_destroy [$net getWire]
-    lappend rerouted $net
-  }
-}
-global_route -end_incremental -allow_congestion
-global_connect
 close $file
-set guides [write_route_handoff $rerouted 5_clk]
+lassign [hand_off_changed $changed_insts {} 5_clk] nets guides
 puts [format "Clock sinks: %d buffers, %d nets to route with %d guides, %.0f s" [llength $changed_insts] \
-  [llength $rerouted] $guides [expr {[clock seconds] - $start_time}]]
+  $nets $guides [expr {[clock seconds] - $start_time}]]

@@ -43,7 +43,8 @@ proc sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# The registers at the core's data ports, as the clock tree stage names them
+# The registers at the core's data ports, as the clock tree stage names them (flow/precoder_top/cts_post.tcl
+# keeps its own copy, since it is an input of the top's placement stamp)
 proc port_clock_pins {} {
   set registers {}
   foreach port [get_ports -filter "direction == input"] {
@@ -194,21 +195,7 @@ legalize_changed $changed_insts
 
 # ROUTING HAND-OFF
 # The nets on the new buffers lose their wires, and so does every net whose wires cross one on M1 or M2.
-set rerouted [signal_nets_of $changed_insts]
-foreach net $rerouted {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-foreach net [nets_over_cells $changed_insts {M1 M2}] {
-  if {[lsearch -exact $rerouted $net] < 0} {
-    odb::dbWire_destroy [$net getWire]
-    lappend rerouted $net
-  }
-}
-global_route -end_incremental -allow_congestion
-global_connect
 close $file
-set guides [write_route_handoff $rerouted 5_trm]
+lassign [hand_off_changed $changed_insts {} 5_trm] nets guides
 puts [format "Clock trim: %d buffers, %d nets to route with %d guides, %.0f s" [llength $changed_insts] \
-  [llength $rerouted] $guides [expr {[clock seconds] - $start_time}]]
+  $nets $guides [expr {[clock seconds] - $start_time}]]

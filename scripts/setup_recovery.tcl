@@ -88,27 +88,15 @@ legalize_changed $changed_insts
 # ROUTING HAND-OFF
 # Nets on changed cells lose their wires, and so do nets that a removed buffer joined (their wires end
 # on the removed cell's pins) and nets that cross a changed cell on M1 or M2.
-set rerouted [signal_nets_of $changed_insts]
+set joined {}
 foreach name $removed {
   foreach net_name $nets_of($name) {
     set net [$block findNet $net_name]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $rerouted $net] < 0} {
-      lappend rerouted $net
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend joined $net
     }
   }
 }
-foreach net [nets_over_cells $changed_insts {M1 M2}] {
-  if {[lsearch -exact $rerouted $net] < 0} {
-    lappend rerouted $net
-  }
-}
-foreach net $rerouted {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -allow_congestion
-global_connect
-set guides [write_route_handoff $rerouted 5_rec]
+lassign [hand_off_changed $changed_insts $joined 5_rec] nets guides
 puts [format "Setup recovery: %d cells added or resized, %d removed, %d nets to route with %d guides, %.0f s" \
-  [llength $changed_insts] [llength $removed] [llength $rerouted] $guides [expr {[clock seconds] - $start_time}]]
+  [llength $changed_insts] [llength $removed] $nets $guides [expr {[clock seconds] - $start_time}]]

@@ -1,5 +1,6 @@
 # EDITS AFTER THE FIX STAGE
-# Shared by the top's stages that follow its fix stage (scripts/setup_recovery.tcl, scripts/clock_sinks.tcl).
+# Shared by the top's stages that follow its fix stage (scripts/clock_trim.tcl, scripts/setup_recovery.tcl,
+# scripts/clock_sinks.tcl).
 # The fix stage keeps its own copy of the first procedure, since its script is an input of both levels'
 # fix stamps.
 
@@ -32,4 +33,27 @@ proc signal_nets_of {insts} {
     }
   }
   return $nets
+}
+
+# ROUTING HAND-OFF OF AN EDIT
+# The signal nets on the changed cells and the extra nets given lose their wires, and so does every net
+# whose wires cross a changed cell on M1 or M2; all of them are handed to scripts/route_changed.tcl under
+# the stem given (scripts/route_handoff.tcl). Ends the incremental global route that the stage started.
+# Returns the number of nets and of guides.
+proc hand_off_changed {changed_insts extra_nets stem} {
+  set rerouted [signal_nets_of $changed_insts]
+  foreach net [concat $extra_nets [nets_over_cells $changed_insts {M1 M2}]] {
+    if {[lsearch -exact $rerouted $net] < 0} {
+      lappend rerouted $net
+    }
+  }
+  foreach net $rerouted {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  global_connect
+  set guides [write_route_handoff $rerouted $stem]
+  return [list [llength $rerouted] $guides]
 }
