@@ -596,3 +596,25 @@ changed the design are beside this file.
      - 
      - 
      - 
+   * - k5, k5s
+     - the new post-fix stage (clock trim, extraction after each edit, six
+       rounds) on a copy of m5's fixed top, then ``signoff --only
+       clocks,routing`` on it (:doc:`r29_top_closure_m7`)
+     - study on a copy; port skew passes (53.4 ps at SS), routing passes
+     - +0.008 (top, recovery)
+     - 
+     - +0.009 (recovery)
+     - 
+     - 0 markers after 4 rounds
+     - 
+   * - m6
+     - ``make signoff`` from a clean clone of ``34ab351``: the top rebuilt
+       with the SDC's hold floor at 25 ps (:doc:`r29_top_closure_m7`);
+       stopped at its top's fix stamp for m7
+     - partition SIGNOFF PASS; top routed and fixed
+     - +0.055 (top, routed)
+     - 
+     - -0.011 (routed), +0.008 (fix, estimated)
+     - 0
+     - 0 router markers (top, routed)
+     - 

@@ -80,3 +80,31 @@ Sign-off k5s: ``signoff run signoff/precoder_top.toml -D work=build/dbg/trim/...
 * The verdict of this partial run is ``SIGNOFF FAIL`` for that row alone;
   it judged m5's layout with the new post-fix stage, not a build from the
   new SDC, and decided that the trim and the rounds go into the flow.
+
+Run m6: ``make signoff`` from a clean clone of ``34ab351`` (stopped at the top's fix stamp)
+-----------------------------------------------------------------------------------------
+
+Started 07:05 with the SDC's floor at 25 ps, eight threads for the top's
+flow. Its make had read the post-fix stage of ``34ab351``, so a watcher
+script stopped it when the top's fix stamp appeared (10:31) and started m7
+in a clean clone of the commit that carries the new post-fix stage; m7
+reused m6's stages up to the fix stage.
+
+* Partition: ``SIGNOFF PASS precoder_partition: 28 passed; not applicable:
+  frozen, antenna, rebuilt, levels, faults, record``.
+* Top synthesis and placement are those of m5 (the same stamps' hashes
+  before the SDC; the SDC changed only the hold floor). Clock tree:
+  ``Port registers after the gates: 418, mean 874.1 ps, worst 75.8 ps from
+  it, 53 over 62.5 ps``; six rounds of port leaves (14, 21, 17, 14, 2, 1
+  delay stages); ``Port registers after the leaves: 418, mean 909.2 ps,
+  worst 28.0 ps from it, 0 over 62.5 ps``.
+* Global routing: total overflow 0. Detailed routing: 0 violations after
+  its last pass; wire 618,938 um.
+* Fix stage: ``Routed database: 16 slew, 0 capacitance violations, setup
+  54.8 ps, hold -11.2 ps`` (m3 with the 50 ps floor: setup +22.7 ps);
+  ``Repair: 396 cells added, 8 cells resized``; ``After repair, with new
+  nets estimated: 0 slew, 0 capacitance violations, setup 54.8 ps, hold 8.0
+  ps``; 1,175 nets routed with 13 violations; rounds 175, 52, 24, 15, 9, 14,
+  13, 24 markers (the last three around (400 to 402, 9 to 12) um at the
+  south pins, (495, 193) um and (502, 180) um), left for the post-fix
+  stage's rounds, which also judge the fix stage's nets.
