@@ -618,3 +618,35 @@ changed the design are beside this file.
      - 0
      - 0 router markers (top, routed)
      - 
+   * - m7
+     - ``make signoff`` from a clean clone of ``fefd587``: m6's stages to the
+       fix stage, then the new post-fix stage (:doc:`r29_top_closure_m7`)
+     - partition SIGNOFF PASS; top sign-off fails routing (6 markers) and
+       port skew (70.4 ps)
+     - +0.057 (top, recovery)
+     - 
+     - +0.008 (recovery)
+     - 
+     - 6 markers (top sign-off)
+     - 
+   * - eco-top
+     - ``make eco-top CORES=6`` on a copy of m6's routed top with the ECO
+       partition's views, then its sign-off (:doc:`r29_top_closure_m7`)
+     - top on the ECO'd partition; sign-off fails routing (4 markers) and
+       port skew (70.0 ps)
+     - +0.060 (recovery)
+     - 
+     - +0.008 (recovery)
+     - 
+     - 4 markers (sign-off)
+     - 
+   * - ci11
+     - ``.ci/run`` from a clean clone of ``de39aa8``, empty HOME, beside m7's
+       and the ECO top's sign-offs
+     - CI, 14 of 14 parts pass in 1,496 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -108,3 +108,91 @@ reused m6's stages up to the fix stage.
   13, 24 markers (the last three around (400 to 402, 9 to 12) um at the
   south pins, (495, 193) um and (502, 180) um), left for the post-fix
   stage's rounds, which also judge the fix stage's nets.
+
+Run m7: ``make signoff`` from a clean clone of ``fefd587``
+--------------------------------------------------------
+
+Started 10:31 by the watcher; it reused m6's stages up to the top's fix
+stage and ran the new post-fix stage (eight threads), then both sign-offs
+and the own scripts.
+
+* Partition: ``SIGNOFF PASS precoder_partition: 28 passed`` (again).
+* Clock trim: ``418 port registers at SS, mean 841.2 ps, earliest -13.8 ps
+  (u_snapshot_ingress.port_data[82]...), latest +40.8 ps
+  (u_weight_ingress.port_data[91]...)``; ``nothing to trim``. With the new
+  floor the port registers sat within 41 ps of their mean after the fix
+  stage (m5's fix result: +56.4 ps).
+* ``Setup recovery, before: setup 56.5 ps, hold 3.8 ps``; ``after hold
+  repair: setup 56.5 ps, hold 8.0 ps``; ``22 cells added or resized``; 65
+  nets routed with 0 violations. The floor at 25 ps leaves 56.5 ps of setup
+  (m3's fixed top with 50 ps: -111.9 ps).
+* ``Clock sinks: worst clock pin slew 88.3 ps at the typical corner, 4
+  register pins over 48 ps`` (``u_weight_ingress.port_data[119]`` and
+  ``[124]`` among them); 4 buffers, 12 nets, 0 violations.
+* Rounds: 50, 20, 10, 13, 6, 7 markers on changed nets; the sixth round's 3
+  nets were routed with no check after them. The markers that stayed were
+  end-of-line keep-out and spacing between ``net9441`` (a 57-pin BUFx3
+  net of placement's buffering) and its neighbours near (508, 180) um and
+  (495, 193) um, and at (402.7, 9.6) um by the south pins.
+* Top sign-off (``build/signoff/precoder_top``):
+  ``FAIL routing 5 of 6``: ``rules/Lef58EolKeepOut/M2: 6 ..., _18954_ and
+  net10054 at 508.032 179.730 um ...``; ``FAIL clocks 13 of 16``:
+  ``port_skew/func/SS/clk: 0.070382 ns (at most 0.0625),
+  u_weight_ingress.port_data[124]$_SDFF_PN0_/CLK at 0.8476, mean 0.7772; 2
+  of 428 port registers over``, 65.5 ps at TT and 64.2 ps at FF
+  (``port_data[119]``). Slack (36 items), electrical, corners, power, IR,
+  gate-level simulation, SDC and the others measured by 12:05 pass.
+
+Diagnosis of m7's two misses
+----------------------------
+
+* Port skew. The two registers over are the ones that the clock-sink stage
+  buffered after the trim had judged the port registers. Their clock path at
+  SS on a copy of m7's top (``build/dbg/m7top``): ``clkbuf_leaf_23_clock_registers_2_regs``
+  at 835.5 ps, then the sink buffer ``clock_sink16190`` (BUFx4, placed at
+  the register) at 904.2 ps: 68.7 ps for the long wire into the sink buffer
+  and the buffer, where the register alone had read about +41 ps from the
+  mean. The sink buffer stands at the wrong end of the long wire, and the
+  trim runs before the sinks. The next step: the trim after the clock sinks
+  (so that it judges every clock edit), and a sink buffer halfway between
+  the leaf and a register that lies far from its leaf's other loads, as the
+  trim places its buffers.
+* Routing. The rounds hand markers around ``net9441``: each round routes
+  one net at a marker again against a blockage, and when that net is the
+  57-pin ``net9441`` its new wires meet other nets. The pair round on a copy
+  of m7's top made it worse again: ``Recheck 5_clk_pair: 6 markers``; ``Pair
+  round 5_clk_pair: 2 nets chosen by the check, 4 nets at its markers in
+  all``; ``Recheck 5_clk_last: 14 markers``. The next step is a choice in the
+  rounds of the smaller net of a marker's pair; that script is an input of
+  both levels' fix stamps, so the change rebuilds both fix stages.
+
+ECO top: ``make eco-top CORES=6`` from a clean clone of ``fefd587``
+------------------------------------------------------------------
+
+Started 08:54 by the watcher on a copy of m6's routed top (``build/flow/top_eco``)
+with the ECO partition's views (``build/flow/views_eco``, written from e11's
+layout). Its fix stage: ``Routed database: 16 slew, 0 capacitance
+violations, setup 54.8 ps, hold -11.2 ps``; ``Repair: 389 cells added, 8
+cells resized``; rounds 183, 63, 32, 9, 4, 4, 8, 5 markers. Post-fix stage:
+``Clock trim: ... latest +40.7 ps ...; nothing to trim``; ``Setup recovery,
+before: setup 59.6 ps, hold 3.9 ps``; ``after hold repair: setup 59.6 ps,
+hold 8.1 ps``; clock sinks 4 buffers (worst 88.4 ps at TT); rounds 39, 16,
+15, 10, 9, 6 markers. Its sign-off (``make eco-signoff-top
+ECO_SIGNOFF_TOP_JOBS=4``) started at 11:59.
+
+ECO top sign-off (``build/signoff/precoder_top_eco``), as far as it had come at 12:31:
+``FAIL clocks 13 of 16``: ``port_skew/func/SS/clk: 0.069953 ns (at most
+0.0625), u_weight_ingress.port_data[124]$_SDFF_PN0_/CLK at 0.8471, mean
+0.7772; 2 of 428 port registers over``, 65.1 ps at TT, 63.8 ps at FF, the
+same two sink-buffered registers as m7; ``FAIL routing 5 of 7``:
+``rules/Lef58EolKeepOut/M2: 3 ..., _18826_ and net10056 at 534.708 179.190
+um ...`` and one ``Lef58SpacingEndOfLine/M2`` at the same place. Slack (36
+items), electrical, corners, macros, SDC, crossings and bench pass. The
+ECO'd top misses where the frozen top misses, for the same causes.
+
+CI ci11
+-------
+
+``.ci/run`` from a clean clone of ``de39aa8`` with an empty HOME, beside
+m7's and the ECO top's sign-offs: ``ci: 14 passed, 0 failed``, ``.ci/run
+took 1496 s``.
