@@ -319,12 +319,13 @@ eight placements.
      - 16 ps
      - run p6
    * - top alone, worst setup at SS and hold at FF
-     - +42.6 ps and +4.7 ps (m5's rebuilt top: +6.9 ps and +3.6 ps)
-     - sign-off of the top, run t8 (m2's top); m5
+     - +42.6 ps and +4.7 ps (m5's rebuilt top: +6.9 ps and +3.6 ps; m7's
+       in ``runs/signoff.csv``)
+     - sign-off of the top, run t8 (m2's top); m5; m7
    * - paths across the partition boundary, both levels flat, ``func``
      - setup +47.6 ps at SS, hold +19.1 ps at FF and +29.4 ps at SS (m5:
-       +114.1 ps, +8.7 ps and +37.4 ps)
-     - ``make flat-timing`` in m2 (s8); m5
+       +114.1 ps, +8.7 ps and +37.4 ps; m7: +140.7 ps, +5.2 ps and +37.8 ps)
+     - ``make flat-timing`` in m2 (s8); m5; m7
 
 Power
 -----
@@ -505,7 +506,7 @@ partitions' registers count, and this register is clocked 204 ps after that
 flat mean. Chip integration that drives ``scan_in[7]`` with less than 13 ps of
 hold margin at SS against the mean arrival would need it.
 
-.. list-table:: ``make flat-timing`` in m5: pfix5's partition, m5's rebuilt top
+.. list-table:: ``make flat-timing`` in m7: pfix5's partition, m7's top (rebuilt with the 25 ps floor)
    :header-rows: 1
    :widths: 16 22 22 22 18
 
@@ -516,39 +517,43 @@ hold margin at SS against the mean arrival would need it.
      - status
    * - ``func``, SS
      - +27.5 ps
-     - +15.4 ps
-     - +114.1 ps and +37.4 ps
+     - +15.5 ps
+     - +140.7 ps and +37.8 ps
      - pass
    * - ``func``, FF
      - 
      - +2.7 ps
-     - hold +8.7 ps
+     - hold +5.2 ps
      - pass
    * - ``shift``, SS
-     - +879.1 ps
+     - +870.0 ps
      - +24.5 ps
-     - +4,535 ps and +65.0 ps
+     - +4,537 ps and +55.0 ps
      - pass
    * - ``shift``, FF
      - 
      - +3.3 ps
-     - hold +31.7 ps
+     - hold +31.0 ps
      - pass
 
-In m5 the top's flow holds its core inputs' earliest arrival 50 ps before
-the top's mean (25 ps in its recovery step), in place of the budget's 0, so
-that the flat mean, which lies earlier, still leaves hold. The worst hold
-(+2.7 and +3.3 ps at FF) lies inside a partition. m5's top is not signed off
-(see below), so the frozen hand-off still carries m2's top and s8.
+In m7 the top's flow holds its core inputs' earliest arrival 25 ps before
+the top's mean, in place of the budget's 0, so that the flat mean, which
+lies earlier, still leaves hold: the flow repairs hold at FF, where the flat
+mean lies about 25 ps earlier (m5 held 50 ps, which made BUFx2 chains that
+SS setup could not carry and crowded the south pins). The worst hold (+2.7
+and +3.3 ps at FF) lies inside a partition. m7's top is not signed off (see
+below), so the frozen hand-off still carries m2's top and s8.
 
 Sign-off state
 --------------
 
-The last ``make signoff`` is m5 (``runs/r27_top_clocks_m3.rst``): the
-partition is ``SIGNOFF PASS`` again, and with the release bars (r1p); the
-rebuilt top fails routing and LVS at one place near (400, 11) um and slew at
-one scan-enable pin, and its clock check is open on port skew alone (62.7 ps
-at SS against 62.5 ps; clock slew passes). The state of record below is m2's.
+The last ``make signoff`` is m7 (``runs/r29_top_closure_m7.rst``): the
+partition is ``SIGNOFF PASS`` again, and with the release bars (r1p, the
+same partition); the rebuilt top fails routing (6 end-of-line markers on M2
+at (508.0, 179.7) um) and port skew (70.4 ps at SS against 62.5 ps, on two
+port registers behind clock-sink buffers); setup, hold, slew, DRC, LVS and
+the rest pass. The top on the ECO'd partition misses the same two checks for
+the same causes. The state of record below is m2's.
 
 The partition is ``SIGNOFF PASS`` (run p6, 28 checks, on pfix5's database).
 The top is ``SIGNOFF OPEN`` (run t8, 28 checks passed): its clock check stands
