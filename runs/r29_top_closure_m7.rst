@@ -196,3 +196,15 @@ CI ci11
 ``.ci/run`` from a clean clone of ``de39aa8`` with an empty HOME, beside
 m7's and the ECO top's sign-offs: ``ci: 14 passed, 0 failed``, ``.ci/run
 took 1496 s``.
+
+m7's own scripts
+----------------
+
+* Flat timing (``make flat-timing``): func SS setup +27.5 ps (+140.7 ps
+  across partition edges), hold +15.5 ps (+37.8 ps); func FF hold +2.7 ps
+  (+5.2 ps); shift SS hold +24.5 ps; shift FF hold +3.3 ps (+31.0 ps); all
+  four pass with the flow's floor at 25 ps.
+* Clock check (``make clock-check``): fails as before, ``clk insertion
+  delay 945.2 ps at u_egress.column[2].u_slice.main_data[128]...``, 689.5
+  to 945.2 ps at SS, skew 255.8 ps; at FF up to 639.2 ps, skew 175.2 ps
+  (limits 595 and 100 ps).
