@@ -208,3 +208,16 @@ m7's own scripts
   delay 945.2 ps at u_egress.column[2].u_slice.main_data[128]...``, 689.5
   to 945.2 ps at SS, skew 255.8 ps; at FF up to 639.2 ps, skew 175.2 ps
   (limits 595 and 100 ps).
+
+m7's verdicts
+-------------
+
+* ``SIGNOFF PASS precoder_partition: 28 passed; not applicable: frozen,
+  antenna, rebuilt, levels, faults, record``.
+* ``SIGNOFF FAIL precoder_top (not signed off): 27 passed; failed: routing,
+  clocks; not applicable: frozen, antenna, rebuilt, faults, record``. DRC
+  (``drc_violations`` 0) and LVS pass. Figures recorded in
+  ``runs/signoff.csv`` (copied from m7's clean clone): setup +58.6 ps at SS,
+  hold +4.0 ps, power 394.06 mW, IR drop 1.66%, cell area 5,058 um2, wire
+  620,105 um, 6 router violations; mutants 100% (control 95%), lines 99.6%,
+  branches 99.1%.
