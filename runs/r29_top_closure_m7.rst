@@ -221,3 +221,8 @@ m7's verdicts
   hold +4.0 ps, power 394.06 mW, IR drop 1.66%, cell area 5,058 um2, wire
   620,105 um, 6 router violations; mutants 100% (control 95%), lines 99.6%,
   branches 99.1%.
+* Own scripts, the rest: scan shift through every chain passes (30,976
+  cycles); the four-state simulation reads 0 unknowns at both levels; the
+  cell check passes (SLVT 13.22% of all cells, IR summed 2.098% VDD and
+  1.910% VSS). make ended with an error for the top's sign-off and the clock
+  check.
