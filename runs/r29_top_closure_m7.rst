@@ -226,3 +226,12 @@ m7's verdicts
   cell check passes (SLVT 13.22% of all cells, IR summed 2.098% VDD and
   1.910% VSS). make ended with an error for the top's sign-off and the clock
   check.
+
+ECO flat timing (``make eco-flat`` from the clean clone of ``fefd587``)
+--------------------------------------------------------------------
+
+e11's partition views with the ECO'd top: func SS setup +25.9 ps (+141.9 ps
+across partition edges), hold +16.5 ps (+38.9 ps); func FF hold +2.85 ps
+(+5.3 ps); shift SS hold +24.5 ps (+56.1 ps); shift FF hold +2.85 ps (+30.5
+ps); all four pass. The ECO'd design meets flat timing; its top's own
+sign-off fails as above.
