@@ -235,3 +235,16 @@ across partition edges), hold +16.5 ps (+38.9 ps); func FF hold +2.85 ps
 (+5.3 ps); shift SS hold +24.5 ps (+56.1 ps); shift FF hold +2.85 ps (+30.5
 ps); all four pass. The ECO'd design meets flat timing; its top's own
 sign-off fails as above.
+
+ECO hand-off
+------------
+
+``make handoff-eco HANDOFF_BUILD=0 ECO_WORK=build/flow/partition_eco_m2``
+in the clean clone of ``fefd587``: ``handoff eco: 17 files in
+build/handoff/eco``, with a MANIFEST of bytes and SHA-256 (e11's partition
+and its views, the ECO top of this session and its flat timing). The ECO
+work folder was named by hand, since e11's layout stands in
+``partition_eco_m2``; ``make handoff`` from a clean checkout builds the
+ECO's partition again with ``make eco-layout``. The ECO top in it does not
+pass its sign-off (routing and port skew), so this hand-off is not a
+release.
