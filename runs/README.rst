@@ -632,8 +632,8 @@ changed the design are beside this file.
    * - eco-top
      - ``make eco-top CORES=6`` on a copy of m6's routed top with the ECO
        partition's views, then its sign-off (:doc:`r29_top_closure_m7`)
-     - top on the ECO'd partition; sign-off fails routing (4 markers) and
-       port skew (70.0 ps)
+     - top on the ECO'd partition; sign-off fails routing (4 markers),
+       port skew (70.0 ps), levels and record
      - +0.060 (recovery)
      - 
      - +0.008 (recovery)

@@ -248,3 +248,23 @@ work folder was named by hand, since e11's layout stands in
 ECO's partition again with ``make eco-layout``. The ECO top in it does not
 pass its sign-off (routing and port skew), so this hand-off is not a
 release.
+
+ECO top's verdict (14:12)
+-------------------------
+
+``SIGNOFF FAIL precoder_top (not signed off): 26 passed; failed: routing,
+clocks, levels, record; not applicable: frozen, antenna, rebuilt, faults``.
+DRC and LVS pass. Besides routing and port skew (above):
+
+* ``FAIL levels``: ``precoder_partition: no run of its own has judged this
+  GDS``. The ECO partition's GDS was judged by e11s under the name
+  ``precoder_partition_eco`` in the patched copy; the top's configuration
+  looks for a run of ``precoder_partition`` on the GDS it merges. Not
+  resolved here: the ECO top needs a configuration, or a partition run,
+  that names the ECO's GDS.
+* ``FAIL record``: ``power_mw: 3.7808, recorded as 394.07`` and
+  ``setup_slack_ns: 0.059997, recorded as 0.006902``, against the rows of
+  the clone's ``runs/signoff.csv`` (m5's). The setup row is m5's, which m7
+  has since replaced (+58.6 ps). The power figure leaves out the eight
+  partitions (m7: 394.06 mW with 390.28 mW in the partitions); that it
+  follows from the levels miss above is a reading, not checked.
