@@ -53,7 +53,8 @@ endef
 
 # One round of the recheck: the router's checker around the changed wires, then one changed net at each
 # marker routed again, with a blockage over the marker, and spliced. A round after a clean check does nothing.
-# $(call fix_recheck,ORFS call,logs folder,results folder,stem,lists of changed nets,earlier blockages,router settings)
+# $(call fix_recheck,ORFS call,logs folder,results folder,stem,lists of changed nets,earlier blockages,router settings[,command])
+# A command given runs after a check with markers and before their routing.
 define fix_recheck
 if [ ! -f $(3)/done_recheck ] ; then RECHECK_STEM=$(4) RECHECK_NET_FILES='$(5)' RECHECK_BLOCKAGE_FILES='$(6)' RECHECK_TILE=$(RECHECK_TILE) \
   RECHECK_ROWS=$(RECHECK_ROWS) RECHECK_HALO=$(RECHECK_HALO) RECHECK_GCELL=$(RECHECK_GCELL) RECHECK_JOBS=$(RECHECK_JOBS) \
@@ -61,7 +62,7 @@ if [ ! -f $(3)/done_recheck ] ; then RECHECK_STEM=$(4) RECHECK_NET_FILES='$(5)' 
   RUN_LOG_NAME_STEM=$(4)_check > /dev/null || { grep -h 'ERROR\|^Error' $(2)/$(4)_check.log; exit 1; }; \
   grep -h '^Recheck' $(2)/$(4)_check.log; \
   if [ "$$(cat $(3)/$(4)_markers.txt)" = 0 ]; then touch $(3)/done_recheck; else \
-  ROUTE_STEM=$(4) ROUTE_BLOCKAGES='$(6) $(4)_blockages.txt' $(7) $(1) run RUN_SCRIPT=$(ROOT)/scripts/route_changed.tcl RUN_LOG_NAME_STEM=$(4)_route > /dev/null \
+  $(if $(8),$(8) || exit 1;) ROUTE_STEM=$(4) ROUTE_BLOCKAGES='$(6) $(4)_blockages.txt' $(7) $(1) run RUN_SCRIPT=$(ROOT)/scripts/route_changed.tcl RUN_LOG_NAME_STEM=$(4)_route > /dev/null \
     || { grep -h 'ERROR\|^Error' $(2)/$(4)_route.log; exit 1; }; \
   grep -h '^Changed-net routing' $(2)/$(4)_route.log; \
   ROUTE_STEM=$(4) ROUTE_DETAILED=1 $(1) run RUN_SCRIPT=$(ROOT)/scripts/splice_fill.tcl RUN_LOG_NAME_STEM=$(4)_splice \

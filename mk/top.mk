@@ -38,33 +38,46 @@ TOP_FIX_ROUTE := ROUTE_WINDOW=5 ROUTE_ARGS='-droute_end_iter 5'
 TOP_FIX_STAMP := $(TOP_WORK)/stamps/fix-$(call hash,$(FIX_SCRIPTS) $(wildcard $(TOP_TIMING_VIEWS)),\
   $(TOP_PLACE_HASH) $(TOP_FIX_MARGINS) $(TOP_FIX_ROUTE) $(FIX_RECHECK) $(words $(wildcard $(TOP_TIMING_VIEWS))))
 TOP_LOGS := $(TOP_WORK)/logs/asap7/precoder_top/base
-# CLOCK SINKS
-# After the fix stage, registers whose clock pin is over CLOCK_SINK_SLEW ps at the typical corner get a
-# buffer of their own (scripts/clock_sinks.tcl): 80% of the specification's 60 ps.
-TOP_SINK_SETTINGS := CLOCK_SINK_SLEW=48 CLOCK_SINK_BUFFER=BUFx4_ASAP7_75t_SL
 # SETUP RECOVERY
-# Before the clock sinks, setup is repaired on the fixed top with the core inputs' hold floor at 25 ps
+# First on the fixed top, setup is repaired with the core inputs' hold floor at 25 ps
 # (scripts/setup_recovery.tcl), the same floor as the flow SDC's. The SDC's earlier floor of 50 ps at
 # both corners made BUFx2 chains that SS setup could not carry (run m3: -111.9 ps; on a copy of its fixed
 # top this step read +6.6 ps setup and +9.0 ps hold, floor included).
 TOP_RECOVERY_SETTINGS := RECOVERY_FLOOR=-25 RECOVERY_SLEW_MARGIN=20 RECOVERY_SETUP_MARGIN=5 RECOVERY_HOLD_MARGIN=8
+# CLOCK SINKS
+# Then registers whose clock pin is over CLOCK_SINK_SLEW ps at the typical corner get a buffer of their
+# own halfway from their net's driver (scripts/clock_sinks.tcl): 80% of the specification's 60 ps.
+TOP_SINK_SETTINGS := CLOCK_SINK_SLEW=48 CLOCK_SINK_BUFFER=BUFx4_ASAP7_75t_SL
 # CLOCK TRIM
-# First of all, port registers over 45 ps after the port registers' mean at SS are followed up their clock
-# path, and a tree net there whose load reads over 150 ps of slew gets a buffer halfway to its slow loads
-# (scripts/clock_trim.tcl): run m5's latest port register sat 62.7 ps after the mean at SS, 65.0 at FF,
-# behind a BUFx8 net 125 um long with 205 ps at its far leaves (45 ps leaves 17 ps of the 62.5).
+# Last of the edits, so that it judges the tree as the others left it, port registers over 45 ps after the
+# port registers' mean at SS are followed up their clock path, and a tree net there whose load reads over
+# 150 ps of slew gets a buffer halfway to its slow loads (scripts/clock_trim.tcl): run m5's latest port
+# register sat 62.7 ps after the mean at SS, 65.0 at FF, behind a BUFx8 net 125 um long with 205 ps at its
+# far leaves (45 ps leaves 17 ps of the 62.5). In run m7 the trim ran before the clock sinks, whose
+# buffers then made the two latest port registers (70.4 ps).
 TOP_TRIM_SETTINGS := CLOCK_TRIM_LATE=45 CLOCK_TRIM_SLEW=150 CLOCK_TRIM_BUFFER=BUFx12f_ASAP7_75t_SL
-TOP_SINK_STAMP := $(TOP_WORK)/stamps/sinks-$(call hash,scripts/clock_trim.tcl scripts/extract_fill.tcl scripts/setup_recovery.tcl \
-  scripts/clock_sinks.tcl scripts/stage_edits.tcl,\
-  $(notdir $(TOP_FIX_STAMP)) $(TOP_TRIM_SETTINGS) $(TOP_RECOVERY_SETTINGS) $(TOP_SINK_SETTINGS) $(SINK_RECHECK_ROUNDS))
+# RECHECK ROUNDS
 # Its rounds also judge the nets of the fix stage and its rounds (5_clk_prior_nets.txt), since a fix
 # stage can end its eight rounds with markers left (run m3: 177, 58, 34, 33 markers in its first four).
-# Six rounds, as the rounds still brought markers down after the third (run m5: 44, 17, 10). The pair
-# round of mk/common.mk is left out here: in m5 it made 19 markers of 6, since the top's markers were
-# shorts and spacing against held nets, not one marker handed between two pins of a cell as in the ECO.
-SINK_RECHECK_ROUNDS := 1 2 3 4 5 6
-sink_lists = 5_clk_prior_nets.txt 5_trm_nets.txt 5_rec_nets.txt 5_clk_nets.txt $(foreach round,$(wordlist 2,$(1),$(SINK_RECHECK_ROUNDS)),5_clk_r$(shell expr $(round) - 1)_nets.txt)
+# Eight rounds, as the rounds still brought markers down after the third (run m5: 44, 17, 10; run m7: 50,
+# 20, 10, 13, 6, 7 in six, with the sixth round's routing left unchecked). The pair round of mk/common.mk
+# is left out here: in m5 it made 19 markers of 6, since the top's markers were shorts and spacing
+# against held nets, not one marker handed between two pins of a cell as in the ECO.
+SINK_RECHECK_ROUNDS := 1 2 3 4 5 6 7 8
+# A marker on the place of an earlier round's blockage gets a second blockage SINK_BLOCKAGE_GROW nm larger
+# all round (scripts/grow_blockages.py). In run m7 the end-of-line marker between _18954_ and net10054 at
+# (508.0, 179.7) um came back in rounds 4, 5 and 6 and stood at sign-off: each time the net routed again
+# kept clear of the 10 nm blockage only, and the router of the changed nets does not judge end-of-line
+# rules against the held wires. 40 nm is about one M2 track.
+SINK_BLOCKAGE_GROW := 40
+TOP_SINK_STAMP := $(TOP_WORK)/stamps/sinks-$(call hash,scripts/clock_trim.tcl scripts/extract_fill.tcl scripts/setup_recovery.tcl \
+  scripts/clock_sinks.tcl scripts/stage_edits.tcl scripts/grow_blockages.py,\
+  $(notdir $(TOP_FIX_STAMP)) $(TOP_TRIM_SETTINGS) $(TOP_RECOVERY_SETTINGS) $(TOP_SINK_SETTINGS) $(SINK_RECHECK_ROUNDS) \
+  $(SINK_BLOCKAGE_GROW))
+sink_lists = 5_clk_prior_nets.txt 5_rec_nets.txt 5_clk_nets.txt 5_trm_nets.txt $(foreach round,$(wordlist 2,$(1),$(SINK_RECHECK_ROUNDS)),5_clk_r$(shell expr $(round) - 1)_nets.txt)
 sink_blockages = 5_clk_prior_blockages.txt $(foreach round,$(wordlist 2,$(1),$(SINK_RECHECK_ROUNDS)),5_clk_r$(shell expr $(round) - 1)_blockages.txt)
+# $(call sink_grow,stem,earlier blockage files): the command that grows the round's repeated blockages
+sink_grow = python3 $(ROOT)/scripts/grow_blockages.py $(TOP_RESULTS) $(1) $(SINK_BLOCKAGE_GROW) $(2)
 
 .PHONY: top-synth top-place top
 
@@ -134,9 +147,9 @@ if [ -s $(TOP_RESULTS)/$(1)_nets.txt ]; then \
 endef
 
 # CLOCK SINK STAGE
-# On the fixed top: the clock trim, setup recovery and clock-sink buffers, each with its changed nets routed and
-# spliced and the top extracted again for the next, then the recheck rounds under the stem 5_clk, and the final
-# report and GDS again when anything was routed.
+# On the fixed top: setup recovery, clock-sink buffers and the clock trim, each with its changed nets routed
+# and spliced and the top extracted again for the next, then the recheck rounds under the stem 5_clk, and
+# the final report and GDS again when anything was routed.
 $(TOP_SINK_STAMP): | $(TOP_FIX_STAMP)
 	rm -f $(TOP_WORK)/stamps/sinks-* $(TOP_RESULTS)/done_recheck $(TOP_RESULTS)/5_clk* $(TOP_RESULTS)/5_rec* $(TOP_RESULTS)/5_trm*
 	test -f $(TOP_RESULTS)/5_fix_final.odb || { echo "FAIL no 5_fix_final.odb: run the top's fix stage again"; exit 1; }
@@ -144,11 +157,6 @@ $(TOP_SINK_STAMP): | $(TOP_FIX_STAMP)
 	cp $(TOP_RESULTS)/5_fix_final.odb $(TOP_RESULTS)/6_1_fill.odb && cp $(TOP_RESULTS)/5_fix_final.sdc $(TOP_RESULTS)/6_1_fill.sdc
 	cd $(TOP_RESULTS) && cat 5_fix_nets.txt $$(ls 5_fix_r*_nets.txt 2> /dev/null) > 5_clk_prior_nets.txt \
 	  && cat /dev/null $$(ls 5_fix_r*_blockages.txt 2> /dev/null) > 5_clk_prior_blockages.txt
-	$(TOP_TRIM_SETTINGS) $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/clock_trim.tcl RUN_LOG_NAME_STEM=5_5_clock_trim \
-	  > /dev/null || { grep -h 'ERROR\|^Error' $(TOP_LOGS)/5_5_clock_trim.log; exit 1; }
-	grep -h '^Clock trim' $(TOP_LOGS)/5_5_clock_trim.log
-	$(call sink_route,5_trm,5_5_trim)
-	$(call sink_extract,5_trm,5_5_trim)
 	$(TOP_RECOVERY_SETTINGS) $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/setup_recovery.tcl \
 	  RUN_LOG_NAME_STEM=5_5_setup_recovery > /dev/null || { grep -h 'ERROR\|^Error' $(TOP_LOGS)/5_5_setup_recovery.log; exit 1; }
 	grep -h '^Setup recovery' $(TOP_LOGS)/5_5_setup_recovery.log
@@ -158,7 +166,12 @@ $(TOP_SINK_STAMP): | $(TOP_FIX_STAMP)
 	  > /dev/null || { grep -h 'ERROR\|^Error' $(TOP_LOGS)/5_5_clock_sinks.log; exit 1; }
 	grep -h '^Clock sinks' $(TOP_LOGS)/5_5_clock_sinks.log
 	$(call sink_route,5_clk,5_5_clock)
-	$(foreach round,$(SINK_RECHECK_ROUNDS),$(call fix_recheck,$(TOP_FLOW),$(TOP_LOGS),$(TOP_RESULTS),5_clk_r$(round),$(call sink_lists,$(round)),$(call sink_blockages,$(round)),$(TOP_FIX_ROUTE))$(newline)	)
+	$(call sink_extract,5_clk,5_5_clock)
+	$(TOP_TRIM_SETTINGS) $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/clock_trim.tcl RUN_LOG_NAME_STEM=5_5_clock_trim \
+	  > /dev/null || { grep -h 'ERROR\|^Error' $(TOP_LOGS)/5_5_clock_trim.log; exit 1; }
+	grep -h '^Clock trim' $(TOP_LOGS)/5_5_clock_trim.log
+	$(call sink_route,5_trm,5_5_trim)
+	$(foreach round,$(SINK_RECHECK_ROUNDS),$(call fix_recheck,$(TOP_FLOW),$(TOP_LOGS),$(TOP_RESULTS),5_clk_r$(round),$(call sink_lists,$(round)),$(call sink_blockages,$(round)),$(TOP_FIX_ROUTE),$(call sink_grow,5_clk_r$(round),$(call sink_blockages,$(round))))$(newline)	)
 	if [ -s $(TOP_RESULTS)/5_clk_nets.txt ] || [ -s $(TOP_RESULTS)/5_rec_nets.txt ] || [ -s $(TOP_RESULTS)/5_trm_nets.txt ] || ls $(TOP_RESULTS)/5_clk_r*_nets.txt \
 	  > /dev/null 2>&1; then cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc && $(TOP_FLOW) do-6_report do-gds; fi
 	touch $@

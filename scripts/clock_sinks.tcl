@@ -3,9 +3,15 @@
 # (60 ps). The tree builder can hang a register on a net of its tree's upper levels: in run m3 the
 # register u_snapshot_ingress.dropped sat on a BUFx8 net that also drives eight leaf buffers over 130 um,
 # and read 118 ps at global routing. After the fix stage, each register clock pin over CLOCK_SINK_SLEW ps
-# at the typical corner gets a CLOCK_SINK_BUFFER of its own beside it, and only its nets are routed
-# again, with every other wire held (scripts/route_changed.tcl under the stem 5_clk). Clock pins of the
-# hardened partitions are reported and left, since a buffer there would delay a whole partition.
+# at the typical corner gets a CLOCK_SINK_BUFFER of its own, and only its nets are routed again, with
+# every other wire held (scripts/route_changed.tcl under the stem 5_clk). Clock pins of the hardened
+# partitions are reported and left, since a buffer there would delay a whole partition.
+#
+# The buffer stands halfway between the net's driver and the register, so that it splits the long wire
+# that made the slew. In run m7 it stood at the register: u_weight_ingress.port_data[124] and [119] hung
+# 88 um below their leaf buffer, whose wire then took 32 ps to the new buffer's input (103 ps of slew at
+# SS), and port skew read 70.4 ps against the specification's 62.5. Where the halfway point lies on a
+# macro or partition, the buffer stands at the register.
 source $::env(SCRIPTS_DIR)/util.tcl
 set start_time [clock seconds]
 set scripts [file dirname [file normalize [info script]]]
@@ -61,6 +67,29 @@ if {![llength $over]} {
   puts "Clock sinks: nothing to buffer"
   exit
 }
+# The driver of the net on an input pin, or nothing
+proc clock_net_driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return $other
+    }
+  }
+  return ""
+}
+
+# Whether a point lies on a macro or a hardened partition
+proc on_macro {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 remove_fillers
 global_route -start_incremental -allow_congestion
 estimate_parasitics -placement
@@ -80,10 +109,21 @@ foreach entry $over {
     }
   }
   lassign [$register getLocation] x y
+  set driver [clock_net_driver [$buffer findITerm A]]
+  if {$driver ne ""} {
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set half_x [expr {($x + $driver_x) / 2}]
+    set half_y [expr {($y + $driver_y) / 2}]
+    if {![on_macro $half_x $half_y]} {
+      set x $half_x
+      set y $half_y
+    }
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend changed_insts $buffer
-  puts [format "Clock sinks: %s at %.1f ps gets %s" $name [expr {$seconds * 1e12}] [$buffer getName]]
+  puts [format "Clock sinks: %s at %.1f ps gets %s at (%.1f, %.1f) um" $name [expr {$seconds * 1e12}] \
+    [$buffer getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
 # Only the new buffers move.

@@ -5,8 +5,9 @@
 # (clkbuf_2_1_0_clock_registers_1_regs), whose far leaves read 205 ps of input slew and 65 ps of wire
 # delay at SS. The port balance of the clock tree stage delays early leaves only.
 #
-# Here, on the fixed top at the slow corner, each port register later than CLOCK_TRIM_LATE ps after the
-# mean is followed up its clock path. A tree net on that path whose load there reads over CLOCK_TRIM_SLEW
+# Here, at the slow corner on the top as setup recovery and the clock sinks left it (the last of the
+# edits after the fix stage, so that it judges every clock buffer), each port register later than
+# CLOCK_TRIM_LATE ps after the mean is followed up its clock path. A tree net on that path whose load there reads over CLOCK_TRIM_SLEW
 # ps of slew gets a CLOCK_TRIM_BUFFER halfway between its driver and its slow loads, which it then
 # drives. Only the tree builder's own nets (clkbuf_*) are trimmed: the delay stages of the column trims
 # and of the port balance are slow by design. The nets on the new buffers are handed to

@@ -1,6 +1,6 @@
 # EDITS AFTER THE FIX STAGE
-# Shared by the top's stages that follow its fix stage (scripts/clock_trim.tcl, scripts/setup_recovery.tcl,
-# scripts/clock_sinks.tcl).
+# Shared by the top's stages that follow its fix stage (scripts/setup_recovery.tcl, scripts/clock_sinks.tcl,
+# scripts/clock_trim.tcl).
 # The fix stage keeps its own copy of the first procedure, since its script is an input of both levels'
 # fix stamps.
 
