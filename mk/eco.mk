@@ -233,10 +233,38 @@ eco-top:
 	rm -rf $(ECO_TOP_WORK) && cp -a $(TOP_WORK) $(ECO_TOP_WORK)
 	$(MAKE) --no-print-directory -j1 top TOP_VIEWS=$(ECO_VIEWS) TOP_WORK=$(ECO_TOP_WORK)
 
+# THE ECO'D DESIGN UNDER THE LEVELS' OWN CONFIGURATIONS
+# The top's levels check takes a partition only from a run of the partition's own configuration that
+# judged the same GDS and RTL; the ECO's configuration, with its [frozen] table, is a design of its own
+# (the ECO top's sign-off on its run: "no run of its own has judged this GDS"). So the ECO's layout is
+# judged once more by signoff/precoder_partition.toml in the patched copy, and the ECO top by
+# signoff/precoder_top.toml there, which names that run's report. Both record in the copy's
+# runs/signoff.csv, which starts from runs/signoff_eco.csv (the ECO'd design's records) or, before the
+# first, from runs/signoff.csv; the run's rows then go back to runs/signoff_eco.csv.
+ECO_OWN_SIGNOFF := $(BUILD)/eco/own
 ECO_SIGNOFF_TOP_JOBS ?= 6
+
+# $(call eco_own_signoff,level,signoff arguments)
+define eco_own_signoff
+mkdir -p $(ECO_SRC)/runs
+if [ -f runs/signoff_eco.csv ]; then cp runs/signoff_eco.csv $(ECO_SRC)/runs/signoff.csv; \
+  else cp runs/signoff.csv $(ECO_SRC)/runs/signoff.csv; fi
+status=0; cd $(ECO_SRC) && signoff run signoff/$(1).toml $(2) --record --out $(ECO_OWN_SIGNOFF)/$(1) || status=$$?; \
+  { echo name,figure,value; { if [ -f $(ROOT)/runs/signoff_eco.csv ]; then grep -v '^name,\|^$(1),' $(ROOT)/runs/signoff_eco.csv; fi; \
+    grep '^$(1),' runs/signoff.csv; } | sort; } > $(ROOT)/runs/signoff_eco.csv.new \
+  && mv $(ROOT)/runs/signoff_eco.csv.new $(ROOT)/runs/signoff_eco.csv; exit $$status
+endef
+
+.PHONY: eco-signoff-partition
+eco-signoff-partition:
+	test -f $(ECO_SRC)/signoff/precoder_partition.toml || { echo "FAIL no patched copy in $(ECO_SRC); run make eco-src"; exit 1; }
+	$(call eco_own_signoff,precoder_partition,-D work=$(ECO_RESULTS) -j $(ECO_SIGNOFF_JOBS))
+
 eco-signoff-top:
-	signoff run signoff/precoder_top.toml -D work=$(ECO_TOP_RESULTS) -D views=$(ECO_VIEWS) -j $(ECO_SIGNOFF_TOP_JOBS) \
-	  --out $(SIGNOFF_DIR)/precoder_top_eco
+	test -f $(ECO_OWN_SIGNOFF)/precoder_partition/report.json \
+	  || { echo "FAIL no sign-off of the ECO's layout under the partition's configuration; run make eco-signoff-partition"; exit 1; }
+	$(call eco_own_signoff,precoder_top,-D work=$(ECO_TOP_RESULTS) -D views=$(ECO_VIEWS) \
+	  -D partition_report=$(ECO_OWN_SIGNOFF)/precoder_partition/report.json -j $(ECO_SIGNOFF_TOP_JOBS))
 
 eco-flat:
 	$(MAKE) --no-print-directory flat-timing CHECKS=$(ECO_CHECKS) \

@@ -2,10 +2,12 @@ include = "signoff/precoder_top.limits.toml"
 design = "designs/precoder_top.json"
 patience = 4
 
-# The flow's work folder and the partition views; make signoff passes its own with -D.
+# The flow's work folder, the partition views and the partition's sign-off; make passes its own with -D
+# (the ECO top names the sign-off of the ECO's layout, mk/eco.mk).
 [vars]
 views = "build/flow/views"
 work = "build/flow/top/results/asap7/precoder_top/base"
+partition_report = "build/signoff/precoder_partition/report.json"
 
 [files]
 synth = "$work/1_2_yosys.v"
@@ -22,6 +24,7 @@ model = ["rtl/models/fakeram7_128x64.v"]
 
 [[macro]]
 name = "precoder_partition"
+report = "$partition_report"
 lef = "$views/precoder_partition.lef"
 gds = "$views/precoder_partition.gds"
 lib = { slow = "$views/precoder_partition_slow.lib", typical = "$views/precoder_partition_typical.lib", fast = "$views/precoder_partition_fast.lib" }
