@@ -74,8 +74,18 @@ TOP_SINK_STAMP := $(TOP_WORK)/stamps/sinks-$(call hash,scripts/clock_trim.tcl sc
   scripts/clock_sinks.tcl scripts/stage_edits.tcl scripts/grow_blockages.py,\
   $(notdir $(TOP_FIX_STAMP)) $(TOP_TRIM_SETTINGS) $(TOP_RECOVERY_SETTINGS) $(TOP_SINK_SETTINGS) $(SINK_RECHECK_ROUNDS) \
   $(SINK_BLOCKAGE_GROW))
-sink_lists = 5_clk_prior_nets.txt 5_rec_nets.txt 5_clk_nets.txt 5_trm_nets.txt $(foreach round,$(wordlist 2,$(1),$(SINK_RECHECK_ROUNDS)),5_clk_r$(shell expr $(round) - 1)_nets.txt)
-sink_blockages = 5_clk_prior_blockages.txt $(foreach round,$(wordlist 2,$(1),$(SINK_RECHECK_ROUNDS)),5_clk_r$(shell expr $(round) - 1)_blockages.txt)
+# LAST ROUNDS
+# A stage of its own continues the rounds on the post-fix stage's result, under the same stem, when that
+# stage ended with markers: in run m8 its eight rounds read 50, 25, 17, 24, 13, 8, 5 and 6
+# markers, at two places that came back round after round, and sign-off found them. The stage's
+# own database lets the rounds go on without the edits again.
+LAST_RECHECK_ROUNDS := 9 10 11 12 13 14
+TOP_LAST_STAMP := $(TOP_WORK)/stamps/last-$(call hash,,$(notdir $(TOP_SINK_STAMP)) $(LAST_RECHECK_ROUNDS))
+sink_rounds := $(SINK_RECHECK_ROUNDS) $(LAST_RECHECK_ROUNDS)
+sink_lists = 5_clk_prior_nets.txt 5_rec_nets.txt 5_clk_nets.txt 5_trm_nets.txt $(foreach round,$(wordlist 2,$(1),$(sink_rounds)),5_clk_r$(shell expr $(round) - 1)_nets.txt)
+sink_blockages = 5_clk_prior_blockages.txt $(foreach round,$(wordlist 2,$(1),$(sink_rounds)),5_clk_r$(shell expr $(round) - 1)_blockages.txt)
+# $(call sink_rounds_of,round numbers): the recheck rounds given, each with its blockages grown
+sink_rounds_of = $(foreach round,$(1),$(call fix_recheck,$(TOP_FLOW),$(TOP_LOGS),$(TOP_RESULTS),5_clk_r$(round),$(call sink_lists,$(round)),$(call sink_blockages,$(round)),$(TOP_FIX_ROUTE),$(call sink_grow,5_clk_r$(round),$(call sink_blockages,$(round))))$(newline)	)
 # $(call sink_grow,stem,earlier blockage files): the command that grows the round's repeated blockages
 sink_grow = python3 $(ROOT)/scripts/grow_blockages.py $(TOP_RESULTS) $(1) $(SINK_BLOCKAGE_GROW) $(2)
 
@@ -99,7 +109,7 @@ $(TOP_PLACE_STAMP): | $(TOP_SYNTH_STAMP)
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 	touch $@
 
-top: $(TOP_SINK_STAMP)
+top: $(TOP_LAST_STAMP)
 
 $(TOP_CTS_STAMP): | $(TOP_PLACE_STAMP)
 	$(TOP_FLOW) do-cts
@@ -171,7 +181,32 @@ $(TOP_SINK_STAMP): | $(TOP_FIX_STAMP)
 	  > /dev/null || { grep -h 'ERROR\|^Error' $(TOP_LOGS)/5_5_clock_trim.log; exit 1; }
 	grep -h '^Clock trim' $(TOP_LOGS)/5_5_clock_trim.log
 	$(call sink_route,5_trm,5_5_trim)
-	$(foreach round,$(SINK_RECHECK_ROUNDS),$(call fix_recheck,$(TOP_FLOW),$(TOP_LOGS),$(TOP_RESULTS),5_clk_r$(round),$(call sink_lists,$(round)),$(call sink_blockages,$(round)),$(TOP_FIX_ROUTE),$(call sink_grow,5_clk_r$(round),$(call sink_blockages,$(round))))$(newline)	)
+	$(call sink_rounds_of,$(SINK_RECHECK_ROUNDS))
 	if [ -s $(TOP_RESULTS)/5_clk_nets.txt ] || [ -s $(TOP_RESULTS)/5_rec_nets.txt ] || [ -s $(TOP_RESULTS)/5_trm_nets.txt ] || ls $(TOP_RESULTS)/5_clk_r*_nets.txt \
 	  > /dev/null 2>&1; then cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc && $(TOP_FLOW) do-6_report do-gds; fi
+	$(keep_sink_result)
+	touch $@
+
+# $(keep_sink_result): the post-fix stage's result kept as 5_sink_final.*, with 5_sink_final.done when its
+# rounds ended clean, from which the last rounds always start
+keep_sink_result = { for x in odb sdc spef v gds; do cp $(TOP_RESULTS)/6_final.$$x $(TOP_RESULTS)/5_sink_final.$$x; done \
+  && cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/5_sink_final_fill.odb \
+  && cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/5_sink_final_fill.sdc && rm -f $(TOP_RESULTS)/5_sink_final.done \
+  && if [ -f $(TOP_RESULTS)/done_recheck ]; then touch $(TOP_RESULTS)/5_sink_final.done; fi; }
+
+# LAST ROUNDS STAGE
+# From the post-fix stage's result: the rounds of LAST_RECHECK_ROUNDS where that stage's rounds ended with
+# markers, then the final report and GDS again when any of them routed. The post-fix stage of run m8 came
+# before its result was kept: its result is then the work folder as that stage left it, which only this
+# stage changes.
+$(TOP_LAST_STAMP): | $(TOP_SINK_STAMP)
+	rm -f $(TOP_WORK)/stamps/last-*
+	if [ ! -f $(TOP_RESULTS)/5_sink_final.odb ]; then $(keep_sink_result); fi
+	for x in odb sdc spef v gds; do cp $(TOP_RESULTS)/5_sink_final.$$x $(TOP_RESULTS)/6_final.$$x; done
+	cp $(TOP_RESULTS)/5_sink_final_fill.odb $(TOP_RESULTS)/6_1_fill.odb && cp $(TOP_RESULTS)/5_sink_final_fill.sdc $(TOP_RESULTS)/6_1_fill.sdc
+	rm -f $(TOP_RESULTS)/done_recheck $(foreach round,$(LAST_RECHECK_ROUNDS),$(TOP_RESULTS)/5_clk_r$(round)*)
+	if [ -f $(TOP_RESULTS)/5_sink_final.done ]; then touch $(TOP_RESULTS)/done_recheck; fi
+	$(call sink_rounds_of,$(LAST_RECHECK_ROUNDS))
+	if ls $(foreach round,$(LAST_RECHECK_ROUNDS),$(TOP_RESULTS)/5_clk_r$(round)_nets.txt) 2> /dev/null | grep -q .; then \
+	  cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc && $(TOP_FLOW) do-6_report do-gds; fi
 	touch $@
