@@ -240,7 +240,8 @@ eco-top:
 # judged once more by signoff/precoder_partition.toml in the patched copy, and the ECO top by
 # signoff/precoder_top.toml there, which names that run's report. Both record in the copy's
 # runs/signoff.csv, which starts from runs/signoff_eco.csv (the ECO'd design's records) or, before the
-# first, from runs/signoff.csv; the run's rows then go back to runs/signoff_eco.csv.
+# first, from runs/signoff.csv; the run's rows then go back to runs/signoff_eco.csv, once the run has
+# written its report (a run that the kernel ended recorded nothing, and its rows were the start's).
 ECO_OWN_SIGNOFF := $(BUILD)/eco/own
 ECO_SIGNOFF_TOP_JOBS ?= 6
 
@@ -250,6 +251,7 @@ mkdir -p $(ECO_SRC)/runs
 if [ -f runs/signoff_eco.csv ]; then cp runs/signoff_eco.csv $(ECO_SRC)/runs/signoff.csv; \
   else cp runs/signoff.csv $(ECO_SRC)/runs/signoff.csv; fi
 status=0; cd $(ECO_SRC) && signoff run signoff/$(1).toml $(2) --record --out $(ECO_OWN_SIGNOFF)/$(1) || status=$$?; \
+  test -f $(ECO_OWN_SIGNOFF)/$(1)/report.json || { echo "FAIL the sign-off of $(1) ended without its report, so nothing is recorded"; exit 1; }; \
   { echo name,figure,value; { if [ -f $(ROOT)/runs/signoff_eco.csv ]; then grep -v '^name,\|^$(1),' $(ROOT)/runs/signoff_eco.csv; fi; \
     grep '^$(1),' runs/signoff.csv; } | sort; } > $(ROOT)/runs/signoff_eco.csv.new \
   && mv $(ROOT)/runs/signoff_eco.csv.new $(ROOT)/runs/signoff_eco.csv; exit $$status
