@@ -8,24 +8,28 @@ TOP_VARS := -D work=$(TOP_RESULTS) -D views=$(PARTITION_VIEWS)
 .PHONY: signoff signoff-partition signoff-top signoff-levels
 
 # The partition's signoff runs beside the top's flow, and the top's signoff beside the scripts that read
-# only the flow's results. The flow's own makes run one job at a time (-j1), since its stage targets
-# must not run side by side. The cell check reads both signoff reports, so it comes last.
+# only the flow's results. The top's signoff waits for the partition's, since its power, ir and levels
+# checks read the partition's report: in run m9 the top's last rounds ended before the partition's
+# signoff, and those three checks found no report. The flow's own makes run one job at a time (-j1), since
+# its stage targets must not run side by side. The cell check reads both signoff reports, so it comes last.
 SIGNOFF_PARTITION_JOBS ?= 3
 SIGNOFF_TOP_JOBS ?= 8
 
-.PHONY: signoff-top-chain signoff-scripts
+.PHONY: signoff-top-flow signoff-scripts
 
 signoff:
 	$(MAKE) --no-print-directory -j1 partition
 	$(MAKE) --no-print-directory -j1 views
-	$(MAKE) --no-print-directory -k -j2 signoff-partition signoff-top-chain
-
-signoff-top-chain:
-	$(MAKE) --no-print-directory -j1 top
 	status=0; \
-	$(MAKE) --no-print-directory -k -j2 signoff-top signoff-scripts || status=1; \
-	$(MAKE) --no-print-directory -j1 cell-check || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-partition signoff-top-flow || status=1; \
+	if test -f $(TOP_LAST_STAMP); then \
+	  $(MAKE) --no-print-directory -k -j2 signoff-top signoff-scripts || status=1; \
+	  $(MAKE) --no-print-directory -j1 cell-check || status=1; \
+	else echo "FAIL the top's flow did not finish, so neither its signoff nor the scripts ran"; status=1; fi; \
 	exit $$status
+
+signoff-top-flow:
+	$(MAKE) --no-print-directory -j1 top
 
 signoff-scripts:
 	$(MAKE) --no-print-directory -j1 -k flat-timing clock-check sims
