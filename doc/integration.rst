@@ -506,7 +506,7 @@ partitions' registers count, and this register is clocked 204 ps after that
 flat mean. Chip integration that drives ``scan_in[7]`` with less than 13 ps of
 hold margin at SS against the mean arrival would need it.
 
-.. list-table:: ``make flat-timing`` in m7: pfix5's partition, m7's top (rebuilt with the 25 ps floor)
+.. list-table:: ``make flat-timing`` in m7 and m9 (the same figures): pfix5's partition, the top rebuilt with the 25 ps floor
    :header-rows: 1
    :widths: 16 22 22 22 18
 
@@ -541,19 +541,22 @@ the top's mean, in place of the budget's 0, so that the flat mean, which
 lies earlier, still leaves hold: the flow repairs hold at FF, where the flat
 mean lies about 25 ps earlier (m5 held 50 ps, which made BUFx2 chains that
 SS setup could not carry and crowded the south pins). The worst hold (+2.7
-and +3.3 ps at FF) lies inside a partition. m7's top is not signed off (see
+and +3.3 ps at FF) lies inside a partition. m9's top is not signed off (see
 below), so the frozen hand-off still carries m2's top and s8.
 
 Sign-off state
 --------------
 
-The last ``make signoff`` is m7 (``runs/r29_top_closure_m7.rst``): the
+The last ``make signoff`` is m9 (``runs/r30_top_closure_m9.rst``): the
 partition is ``SIGNOFF PASS`` again, and with the release bars (r1p, the
-same partition); the rebuilt top fails routing (6 end-of-line markers on M2
-at (508.0, 179.7) um) and port skew (70.4 ps at SS against 62.5 ps, on two
-port registers behind clock-sink buffers); setup, hold, slew, DRC, LVS and
-the rest pass. The top on the ECO'd partition misses the same two checks for
-the same causes. The state of record below is m2's.
+same partition). The top fails routing and DRC on one corner-spacing marker
+on M2 at (358.44, 191.83) um, listed in ``signoff/pending``; port skew now
+passes (54.7 ps at SS against 62.5 ps), and setup (+56.9 ps), hold (+7.85
+ps), slew, LVS and the rest pass. Its power, IR and levels checks, which had
+run before the partition's report stood, pass on the same top in m9p (394.06
+mW; 1.66% on VDD, 1.61% on VSS). Flat timing across both levels passes as in
+the table above (m9 read the same figures as m7). The state of record below
+is m2's.
 
 The partition is ``SIGNOFF PASS`` (run p6, 28 checks, on pfix5's database).
 The top is ``SIGNOFF OPEN`` (run t8, 28 checks passed): its clock check stands

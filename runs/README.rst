@@ -650,3 +650,77 @@ changed the design are beside this file.
      - 
      - 
      - 
+   * - m8
+     - ``make signoff`` from a clean clone of ``347523d``: sink buffers
+       halfway, trim after the sinks, eight rounds with grown blockages
+       (:doc:`r30_top_closure_m9`)
+     - partition SIGNOFF PASS; the top's sign-off ended by the kernel's
+       out-of-memory killer, port skew passed
+     - +0.057 (top, recovery)
+     - 
+     - +0.008 (recovery)
+     - 
+     - rounds 50 to 6 markers
+     - 
+   * - probe
+     - the flow's detailed route of the whole of m7's final top from its
+       guides, on a copy (:doc:`r30_top_closure_m9`)
+     - stopped after two iterations at 428 violations each
+     - 
+     - 
+     - 
+     - 
+     - 428 router violations
+     - 
+   * - eco3
+     - the ECO's layout under the partition's own configuration, the ECO
+       top's post-fix stage again and its sign-off in the patched copy
+       (:doc:`r30_top_closure_m9`)
+     - ECO partition SIGNOFF PASS (27); ECO top sign-off: the first ended by the kernel after 25 checks passed, the second running when this was written
+     - +0.026 (partition)
+     - 
+     - +0.003 (partition)
+     - 
+     - 0 markers (top rounds)
+     - 
+   * - m9
+     - ``make signoff`` from a clean clone of ``526f84a``: m8's stages, then
+       the last rounds (:doc:`r30_top_closure_m9`)
+     - partition SIGNOFF PASS; top SIGNOFF FAIL (routing 1 marker, DRC 1
+       marker at the same place; power, ir and levels found no partition
+       report); port skew 54.7 ps passes
+     - +0.057 (top)
+     - 
+     - +0.008 (top)
+     - 
+     - 1 marker
+     - 
+   * - m9p
+     - ``signoff --only power,ir,levels`` on m9's top once the partition's
+       report stood (:doc:`r30_top_closure_m9`)
+     - power 394.06 mW, IR 1.66% VDD and 1.61% VSS, levels pass (PARTIAL)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - pair
+     - the pair round on a copy of m9's top (:doc:`r30_top_closure_m9`)
+     - 1 marker gone, 5 new along net9470
+     - 
+     - 
+     - 
+     - 
+     - 5 markers
+     - 
+   * - ci12
+     - ``.ci/run`` from a clean clone of ``08dda2f``, empty HOME, beside the
+       ECO top's sign-off
+     - CI, 14 of 14 parts pass in 1,024 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
