@@ -1,5 +1,5 @@
 Top closure: sink buffers halfway, the last rounds and the ECO top under the levels' own configurations (m8, m9, eco3)
-=====================================================================================================================
+======================================================================================================================
 
 Run m7's top sign-off failed on port skew (70.4 ps at SS against 62.5 ps, on
 ``u_weight_ingress.port_data[124]`` and ``[119]``) and on routing (6
