@@ -676,7 +676,7 @@ changed the design are beside this file.
      - the ECO's layout under the partition's own configuration, the ECO
        top's post-fix stage again and its sign-off in the patched copy
        (:doc:`r30_top_closure_m9`)
-     - ECO partition SIGNOFF PASS (27); ECO top sign-off: the first ended by the kernel after 25 checks passed, the second running when this was written
+     - ECO partition SIGNOFF PASS (27); ECO top sign-off: the first ended by the kernel after 25 checks passed, the second SIGNOFF FAIL (27 passed; levels)
      - +0.026 (partition)
      - 
      - +0.003 (partition)

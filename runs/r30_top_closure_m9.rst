@@ -127,8 +127,13 @@ ECO top (``eco3``, a clean clone of ``d762b6d`` then ``526f84a``)
   constrained, clocks, exceptions, sdc, routing, bench, coverage, ir, LVS,
   gate-level simulation and RTL; its power and ir checks read the ECO
   partition's report through the macro's ``report``. The second run (same
-  command) had passed 24 groups when this was written; its verdict is not
-  recorded here.
+  command): ``SIGNOFF FAIL precoder_top (not signed off): 27 passed; failed:
+  levels``, with ``fail precoder_partition: no run of its own has judged this
+  GDS`` although the macro's ``report`` named the ECO layout's run under the
+  partition's own configuration (PASS; the same GDS by content as the views'
+  copy). Routing, DRC, clocks, power and IR pass on the ECO top. What the
+  levels check takes as the partition's own run is not found out; the
+  figures are in ``runs/signoff_eco.csv``.
 
 Run m9: ``make signoff`` from a clean clone of ``526f84a``
 ----------------------------------------------------------
