@@ -244,10 +244,17 @@ eco-top:
 # written its report (a run that the kernel ended recorded nothing, and its rows were the start's).
 ECO_OWN_SIGNOFF := $(BUILD)/eco/own
 ECO_SIGNOFF_TOP_JOBS ?= 6
+# A run's report lists only the files under the project's root among its inputs, and the top's levels
+# check finds the partition's GDS there: with the ECO's layout named by its absolute path, the ECO
+# partition's report listed no GDS, and the ECO top's levels check read "no run of its own has judged
+# this GDS" (run eco3). So the copy reaches the build folder through its own link, ECO_SRC_BUILD, and
+# the runs name their files through it.
+ECO_SRC_BUILD := build/all
+eco_in_src = $(patsubst $(BUILD)/%,$(ECO_SRC_BUILD)/%,$(abspath $(1)))
 
 # $(call eco_own_signoff,level,signoff arguments)
 define eco_own_signoff
-mkdir -p $(ECO_SRC)/runs
+mkdir -p $(ECO_SRC)/runs $(ECO_SRC)/build && ln -sfn $(BUILD) $(ECO_SRC)/$(ECO_SRC_BUILD)
 if [ -f runs/signoff_eco.csv ]; then cp runs/signoff_eco.csv $(ECO_SRC)/runs/signoff.csv; \
   else cp runs/signoff.csv $(ECO_SRC)/runs/signoff.csv; fi
 status=0; cd $(ECO_SRC) && signoff run signoff/$(1).toml $(2) --record --out $(ECO_OWN_SIGNOFF)/$(1) || status=$$?; \
@@ -260,13 +267,13 @@ endef
 .PHONY: eco-signoff-partition
 eco-signoff-partition:
 	test -f $(ECO_SRC)/signoff/precoder_partition.toml || { echo "FAIL no patched copy in $(ECO_SRC); run make eco-src"; exit 1; }
-	$(call eco_own_signoff,precoder_partition,-D work=$(ECO_RESULTS) -j $(ECO_SIGNOFF_JOBS))
+	$(call eco_own_signoff,precoder_partition,-D work=$(call eco_in_src,$(ECO_RESULTS)) -j $(ECO_SIGNOFF_JOBS))
 
 eco-signoff-top:
 	test -f $(ECO_OWN_SIGNOFF)/precoder_partition/report.json \
 	  || { echo "FAIL no sign-off of the ECO's layout under the partition's configuration; run make eco-signoff-partition"; exit 1; }
-	$(call eco_own_signoff,precoder_top,-D work=$(ECO_TOP_RESULTS) -D views=$(ECO_VIEWS) \
-	  -D partition_report=$(ECO_OWN_SIGNOFF)/precoder_partition/report.json -j $(ECO_SIGNOFF_TOP_JOBS))
+	$(call eco_own_signoff,precoder_top,-D work=$(call eco_in_src,$(ECO_TOP_RESULTS)) -D views=$(call eco_in_src,$(ECO_VIEWS)) \
+	  -D partition_report=$(call eco_in_src,$(ECO_OWN_SIGNOFF))/precoder_partition/report.json -j $(ECO_SIGNOFF_TOP_JOBS))
 
 eco-flat:
 	$(MAKE) --no-print-directory flat-timing CHECKS=$(ECO_CHECKS) \
