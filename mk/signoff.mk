@@ -22,7 +22,7 @@ signoff:
 	$(MAKE) --no-print-directory -j1 views
 	status=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-partition signoff-top-flow || status=1; \
-	if test -f $(TOP_LAST_STAMP); then \
+	if test -f $(TOP_FINAL_STAMP); then \
 	  $(MAKE) --no-print-directory -k -j2 signoff-top signoff-scripts || status=1; \
 	  $(MAKE) --no-print-directory -j1 cell-check || status=1; \
 	else echo "FAIL the top's flow did not finish, so neither its signoff nor the scripts ran"; status=1; fi; \

@@ -82,6 +82,14 @@ TOP_SINK_STAMP := $(TOP_WORK)/stamps/sinks-$(call hash,scripts/clock_trim.tcl sc
 LAST_RECHECK_ROUNDS := 9 10 11 12 13 14
 TOP_LAST_STAMP := $(TOP_WORK)/stamps/last-$(call hash,,$(notdir $(TOP_SINK_STAMP)) $(LAST_RECHECK_ROUNDS))
 sink_rounds := $(SINK_RECHECK_ROUNDS) $(LAST_RECHECK_ROUNDS)
+# ROUTE REPAIR
+# When the last rounds end with markers, the flow's router repairs the whole top with every wire as a
+# regular wire (scripts/route_repair.tcl), after the last round's nets lose their wires: in run m9 the
+# rounds handed one M2 corner-spacing marker between _14454_ and net9470 from round 10 to 14, since their
+# router does not judge that rule against held wires.
+TOP_REPAIR_STAMP := $(TOP_WORK)/stamps/repair-$(call hash,scripts/route_repair.tcl,$(notdir $(TOP_LAST_STAMP)))
+# The top's flow ends with the route repair stage.
+TOP_FINAL_STAMP := $(TOP_REPAIR_STAMP)
 sink_lists = 5_clk_prior_nets.txt 5_rec_nets.txt 5_clk_nets.txt 5_trm_nets.txt $(foreach round,$(wordlist 2,$(1),$(sink_rounds)),5_clk_r$(shell expr $(round) - 1)_nets.txt)
 sink_blockages = 5_clk_prior_blockages.txt $(foreach round,$(wordlist 2,$(1),$(sink_rounds)),5_clk_r$(shell expr $(round) - 1)_blockages.txt)
 # $(call sink_rounds_of,round numbers): the recheck rounds given, each with its blockages grown
@@ -109,7 +117,7 @@ $(TOP_PLACE_STAMP): | $(TOP_SYNTH_STAMP)
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 	touch $@
 
-top: $(TOP_LAST_STAMP)
+top: $(TOP_FINAL_STAMP)
 
 $(TOP_CTS_STAMP): | $(TOP_PLACE_STAMP)
 	$(TOP_FLOW) do-cts
@@ -187,12 +195,17 @@ $(TOP_SINK_STAMP): | $(TOP_FIX_STAMP)
 	$(keep_sink_result)
 	touch $@
 
-# $(keep_sink_result): the post-fix stage's result kept as 5_sink_final.*, with 5_sink_final.done when its
-# rounds ended clean, from which the last rounds always start
-keep_sink_result = { for x in odb sdc spef v gds; do cp $(TOP_RESULTS)/6_final.$$x $(TOP_RESULTS)/5_sink_final.$$x; done \
-  && cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/5_sink_final_fill.odb \
-  && cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/5_sink_final_fill.sdc && rm -f $(TOP_RESULTS)/5_sink_final.done \
-  && if [ -f $(TOP_RESULTS)/done_recheck ]; then touch $(TOP_RESULTS)/5_sink_final.done; fi; }
+# $(call keep_result,name): a stage's result kept as NAME.* and NAME_fill.*, with NAME.done when its
+# rounds ended clean, from which the stage after it always starts
+keep_result = { for x in odb sdc spef v gds; do cp $(TOP_RESULTS)/6_final.$$x $(TOP_RESULTS)/$(1).$$x; done \
+  && cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/$(1)_fill.odb \
+  && cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/$(1)_fill.sdc && rm -f $(TOP_RESULTS)/$(1).done \
+  && if [ -f $(TOP_RESULTS)/done_recheck ]; then touch $(TOP_RESULTS)/$(1).done; fi; }
+# $(call restore_result,name): the work folder set back to a kept result
+restore_result = for x in odb sdc spef v gds; do cp $(TOP_RESULTS)/$(1).$$x $(TOP_RESULTS)/6_final.$$x; done; \
+  cp $(TOP_RESULTS)/$(1)_fill.odb $(TOP_RESULTS)/6_1_fill.odb && cp $(TOP_RESULTS)/$(1)_fill.sdc $(TOP_RESULTS)/6_1_fill.sdc
+# The post-fix stage's result is 5_sink_final, from which the last rounds always start.
+keep_sink_result = $(call keep_result,5_sink_final)
 
 # LAST ROUNDS STAGE
 # From the post-fix stage's result: the rounds of LAST_RECHECK_ROUNDS where that stage's rounds ended with
@@ -202,11 +215,27 @@ keep_sink_result = { for x in odb sdc spef v gds; do cp $(TOP_RESULTS)/6_final.$
 $(TOP_LAST_STAMP): | $(TOP_SINK_STAMP)
 	rm -f $(TOP_WORK)/stamps/last-*
 	if [ ! -f $(TOP_RESULTS)/5_sink_final.odb ]; then $(keep_sink_result); fi
-	for x in odb sdc spef v gds; do cp $(TOP_RESULTS)/5_sink_final.$$x $(TOP_RESULTS)/6_final.$$x; done
-	cp $(TOP_RESULTS)/5_sink_final_fill.odb $(TOP_RESULTS)/6_1_fill.odb && cp $(TOP_RESULTS)/5_sink_final_fill.sdc $(TOP_RESULTS)/6_1_fill.sdc
+	$(call restore_result,5_sink_final)
 	rm -f $(TOP_RESULTS)/done_recheck $(foreach round,$(LAST_RECHECK_ROUNDS),$(TOP_RESULTS)/5_clk_r$(round)*)
 	if [ -f $(TOP_RESULTS)/5_sink_final.done ]; then touch $(TOP_RESULTS)/done_recheck; fi
 	$(call sink_rounds_of,$(LAST_RECHECK_ROUNDS))
 	if ls $(foreach round,$(LAST_RECHECK_ROUNDS),$(TOP_RESULTS)/5_clk_r$(round)_nets.txt) 2> /dev/null | grep -q .; then \
+	  cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc && $(TOP_FLOW) do-6_report do-gds; fi
+	$(call keep_result,5_last_final)
+	touch $@
+
+# ROUTE REPAIR STAGE
+# From the last rounds' result, when they ended with markers: the whole top routed again by the flow's
+# router with the last round's nets unrouted, then the final report and GDS again. The last rounds of run
+# m9 came before their result was kept: it is then the work folder as they left it.
+$(TOP_REPAIR_STAMP): | $(TOP_LAST_STAMP)
+	rm -f $(TOP_WORK)/stamps/repair-*
+	if [ ! -f $(TOP_RESULTS)/5_last_final.odb ]; then $(call keep_result,5_last_final); fi
+	$(call restore_result,5_last_final)
+	if [ ! -f $(TOP_RESULTS)/5_last_final.done ]; then \
+	  REPAIR_NET_FILES="$$(cd $(TOP_RESULTS) && ls 5_clk_r*_nets.txt | sort -V | tail -n 1)" \
+	    $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_6_route_repair > /dev/null \
+	    || { grep -h 'ERROR\|^Error' $(TOP_LOGS)/5_6_route_repair.log; exit 1; }; \
+	  grep -h '^Route repair' $(TOP_LOGS)/5_6_route_repair.log; \
 	  cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc && $(TOP_FLOW) do-6_report do-gds; fi
 	touch $@
