@@ -87,7 +87,15 @@ sink_rounds := $(SINK_RECHECK_ROUNDS) $(LAST_RECHECK_ROUNDS)
 # regular wire (scripts/route_repair.tcl), after the last round's nets lose their wires: in run m9 the
 # rounds handed one M2 corner-spacing marker between _14454_ and net9470 from round 10 to 14, since their
 # router does not judge that rule against held wires.
-TOP_REPAIR_STAMP := $(TOP_WORK)/stamps/repair-$(call hash,scripts/route_repair.tcl,$(notdir $(TOP_LAST_STAMP)))
+# The router's first two passes route only the nets without wires (its third did too in run m10), and
+# the stage ends after them: the checks of m9's top by the router read 428 markers that sign-off does not
+# judge (metal spacing on M1 to M6, 1 short), and its later passes would move the wires around them.
+# A pin without access point (DRT-1231) brings another attempt with that pin's net unrouted as well,
+# up to REPAIR_ATTEMPTS.
+TOP_REPAIR_SETTINGS := REPAIR_END_ITERATION=1
+REPAIR_ATTEMPTS := 1 2 3 4
+TOP_REPAIR_STAMP := $(TOP_WORK)/stamps/repair-$(call hash,scripts/route_repair.tcl,$(notdir $(TOP_LAST_STAMP)) \
+  $(TOP_REPAIR_SETTINGS) $(REPAIR_ATTEMPTS))
 # The top's flow ends with the route repair stage.
 TOP_FINAL_STAMP := $(TOP_REPAIR_STAMP)
 sink_lists = 5_clk_prior_nets.txt 5_rec_nets.txt 5_clk_nets.txt 5_trm_nets.txt $(foreach round,$(wordlist 2,$(1),$(sink_rounds)),5_clk_r$(shell expr $(round) - 1)_nets.txt)
@@ -232,10 +240,20 @@ $(TOP_REPAIR_STAMP): | $(TOP_LAST_STAMP)
 	rm -f $(TOP_WORK)/stamps/repair-*
 	if [ ! -f $(TOP_RESULTS)/5_last_final.odb ]; then $(call keep_result,5_last_final); fi
 	$(call restore_result,5_last_final)
+	rm -f $(TOP_RESULTS)/5_6_route_repair_pins.txt
 	if [ ! -f $(TOP_RESULTS)/5_last_final.done ]; then \
-	  REPAIR_NET_FILES="$$(cd $(TOP_RESULTS) && ls 5_clk_r*_nets.txt | sort -V | tail -n 1)" \
-	    $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_6_route_repair > /dev/null \
-	    || { grep -h 'ERROR\|^Error' $(TOP_LOGS)/5_6_route_repair.log; exit 1; }; \
-	  grep -h '^Route repair' $(TOP_LOGS)/5_6_route_repair.log; \
+	  log=$(TOP_LOGS)/5_6_route_repair.log; routed=0; \
+	  for attempt in $(REPAIR_ATTEMPTS); do \
+	    if REPAIR_NET_FILES="$$(cd $(TOP_RESULTS) && ls 5_clk_r*_nets.txt | sort -V | tail -n 1)" \
+	      REPAIR_PIN_FILE=$(TOP_RESULTS)/5_6_route_repair_pins.txt $(TOP_REPAIR_SETTINGS) \
+	      $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_6_route_repair > /dev/null; \
+	    then routed=1; break; fi; \
+	    pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -n 1); \
+	    if [ -z "$$pin" ]; then grep -h 'ERROR\|^Error' $$log; exit 1; fi; \
+	    echo "Route repair: attempt $$attempt stopped at $$pin without access point, whose net goes unrouted too"; \
+	    printf '%s\n' "$$pin" >> $(TOP_RESULTS)/5_6_route_repair_pins.txt; \
+	  done; \
+	  if [ $$routed = 0 ]; then echo "FAIL the route repair stopped at a pin without access point in every attempt"; exit 1; fi; \
+	  grep -h '^Route repair' $$log; \
 	  cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc && $(TOP_FLOW) do-6_report do-gds; fi
 	touch $@
