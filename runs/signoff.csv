@@ -31,9 +31,10 @@ precoder_top,core_area_um2,299108
 precoder_top,die_area_um2,311255
 precoder_top,excepted_endpoints,332
 precoder_top,exceptions,16
-precoder_top,hold_slack_ns,0.00785
+precoder_top,hold_slack_ns,0.007845
 precoder_top,max_delays_ns,1.25
 precoder_top,period_ns,1.25
+precoder_top,power_mw,394.057
 precoder_top,setup_slack_ns,0.056931
 precoder_top,synth_cells,28287
 precoder_top,timed_endpoints,29086
