@@ -9,8 +9,9 @@ places it in the radio unit SoC. Ports, frames and registers are specified in
 :doc:`interface`, the floorplan and clocking in :doc:`plan`, and the
 partition's port budgets are derived in :doc:`budgets`.
 
-The design is not signed off. The figures below come from run m1 (see the runs
-table), a ``make signoff`` from a clean clone of commit ``8d61c03``, unless a
+Both levels are ``SIGNOFF PASS`` in run m11, with the clock window across
+both levels still open (see `Sign-off state`_). The figures below come from
+run m1 (see the runs table), a ``make signoff`` from a clean clone of commit ``8d61c03``, unless a
 row names another run. m1 reused the routed partition database of run s6 and
 signed it off again, and built the top anew on the routed partition's views, so
 the top is placed, routed and signed off on the same abstract. The top's
@@ -81,11 +82,11 @@ the top as a netlist with its parasitics.
 
 State of the hand-off:
 
-* ``make handoff-frozen HANDOFF_BUILD=0`` has collected the frozen design:
-  the partition of pfix5 with its views, and the top and flat timing of m2,
-  17 files in all with their sizes and checksums in the ``MANIFEST``. Its
-  flat timing fails on hold at SS in both modes (see `Flat timing`_), and is
-  handed over with its report.
+* ``make handoff-frozen HANDOFF_BUILD=0`` has collected the frozen design
+  from m11's results in m11's clone: the partition and its views, the top
+  and the flat timing of m11, 17 files in all with their sizes and
+  checksums in the ``MANIFEST``. Its flat timing passes in all four
+  mode-corner pairs.
 * The ECO design has no hand-off yet. Its partition is signed off (run
   e11s, ``SIGNOFF PASS precoder_partition_eco``, 28 checks: setup +25.9 ps,
   hold +2.9 ps, 0 router markers, DRC and LVS clean, power 48.80 mW, IR
@@ -541,29 +542,24 @@ the top's mean, in place of the budget's 0, so that the flat mean, which
 lies earlier, still leaves hold: the flow repairs hold at FF, where the flat
 mean lies about 25 ps earlier (m5 held 50 ps, which made BUFx2 chains that
 SS setup could not carry and crowded the south pins). The worst hold (+2.7
-and +3.3 ps at FF) lies inside a partition. m9's top is not signed off (see
-below), so the frozen hand-off still carries m2's top and s8.
+and +3.3 ps at FF) lies inside a partition. The frozen hand-off is
+collected from m11 (see `Hand-off`_).
 
 Sign-off state
 --------------
 
-The last ``make signoff`` is m9 (``runs/r30_top_closure_m9.rst``): the
-partition is ``SIGNOFF PASS`` again, and with the release bars (r1p, the
-same partition). The top fails routing and DRC on one corner-spacing marker
-on M2 at (358.44, 191.83) um, listed in ``signoff/pending``; port skew now
-passes (54.7 ps at SS against 62.5 ps), and setup (+56.9 ps), hold (+7.85
-ps), slew, LVS and the rest pass. Its power, IR and levels checks, which had
-run before the partition's report stood, pass on the same top in m9p (394.06
-mW; 1.66% on VDD, 1.61% on VSS). Flat timing across both levels passes as in
-the table above (m9 read the same figures as m7). The state of record below
-is m2's.
-
-The partition is ``SIGNOFF PASS`` (run p6, 28 checks, on pfix5's database).
-The top is ``SIGNOFF OPEN`` (run t8, 28 checks passed): its clock check stands
-on the pending list with port register skew 81.9 ps at SS on 137 of 427 port
-registers (63.4 ps at TT, 64.6 ps at FF) against 62.5 ps, and clock slew
-121 ps at TT on 23 pins against 60 ps. Slack, electrical, routing, DRC, LVS,
-IR, power, levels and the rest pass at both levels (``runs/r26_make_signoff_m2.rst``).
+The last ``make signoff`` is m11 (``runs/r31_route_repair_m11.rst``, a clean
+clone of ``a87170d``): the partition is ``SIGNOFF PASS`` (28 checks) and the
+top is ``SIGNOFF PASS`` (29 checks). At the top, setup is +56.9 ps, hold
++7.85 ps, port skew 54.7 ps at SS against 62.5 ps, clock slew 42.1 ps,
+power 394.06 mW and IR drop 1.66% on VDD and 1.61% on VSS; routing, DRC,
+LVS, levels and the rest pass. Flat timing across both levels passes as in
+the table above (m11 read the same figures as m9 and m7). The clock window
+across both levels is not met (689.5 to 945.1 ps, skew 255.7 ps at SS,
+against 595 and 100 ps; ``make clock-check``) and stands on the pending
+list, so release 1.0 has not been made. The chip team should budget the
+partitions' registers as clocked up to 945 ps after the top's clock pin at
+SS, and the spine's registers from 690 ps.
 
 Both checks of the layout have limits of their own. DRC runs its deck on a
 sample of windows (69 of the partition's 342 and 632 of the top's 3,159), and

@@ -724,3 +724,65 @@ changed the design are beside this file.
      - 
      - 
      - 
+   * - drt1
+     - the flow's router on a copy of m9's routed top, ``_14454_`` unrouted
+       (:doc:`r31_route_repair_m11`)
+     - 428 router markers in m9's wiring after the first pass (stopped)
+     - 
+     - 
+     - 
+     - 
+     - 428 (router)
+     - 
+   * - m10
+     - ``make signoff`` from a clean clone of ``a4c89b7``
+       (:doc:`r31_route_repair_m11`)
+     - partition SIGNOFF PASS (28); the top's route repair stopped on
+       DRT-1231 in its third pass; then ``make top`` at ``449a2fe``: 1 net
+       routed again, 0 markers on it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - m10r
+     - ``signoff --only routing`` on m10's repaired top
+     - routing passes (6 of 6)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - eco4
+     - ``make eco-signoff-partition`` in a clean clone of ``a888c94``; then
+       ``--only levels`` on the ECO top (:doc:`r31_route_repair_m11`)
+     - ECO partition SIGNOFF PASS (27), its report lists the GDS; the ECO
+       top's levels check passes
+     - 0.0259
+     - 
+     - 0.0029
+     - 
+     - 0
+     - 
+   * - m11
+     - ``make signoff`` from a clean clone of ``a87170d``
+       (:doc:`r31_route_repair_m11`)
+     - partition SIGNOFF PASS (28), top SIGNOFF PASS (29); flat timing,
+       scan, four-state and cell check pass; clock check fails (pending)
+     - 0.0569
+     - 
+     - 0.0078
+     - 
+     - 0
+     - 
+   * - ci13
+     - ``.ci/run`` from a clean clone of ``a87170d``, empty HOME
+     - CI, 14 of 14 parts pass in 1,066 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
