@@ -786,3 +786,13 @@ changed the design are beside this file.
      - 
      - 
      - 
+   * - eco4t
+     - ``make eco-signoff-top`` in a clean clone of ``a87170d``
+       (:doc:`r31_route_repair_m11`)
+     - ECO top SIGNOFF PASS (28); the ECO signed off at both levels
+     - 0.0587
+     - 
+     - 0.0081
+     - 
+     - 0
+     - 

@@ -87,6 +87,21 @@ ECO: ``eco4``, a clean clone of ``a888c94``
   ``build/all/flow/partition_eco_m2/.../6_final.gds`` with the same SHA-256
   as the ECO views' GDS (``c9f953a0...``). Setup +25.9 ps, hold +2.9 ps,
   48.80 mW, as eco3.
+* ``signoff run ... --only levels`` on the ECO top in the patched copy, with
+  the macro's ``report`` naming that run: ``PASS levels 1 of 1 items
+  passed``. The first whole run of the ECO top at ``a888c94`` was stopped
+  by hand once its routing check had failed on the stale pending row of the
+  frozen top (``nothing fails under the pending row
+  precoder_top:routing:rules/*: remove the row``).
+* ``make eco-src``, ``make eco-signoff-top ECO_SIGNOFF_TOP_JOBS=4`` at
+  ``a87170d`` (eco4t): ``SIGNOFF PASS precoder_top: 28 passed; not
+  applicable: lock, frozen, antenna, rebuilt, faults, record`` (lock is
+  N/A in the patched copy). Setup +58.7 ps, hold +8.1 ps, port skew 54.8
+  ps, clock slew 42.1 ps, power 394.18 mW (eco3 read 3.78 mW, without the
+  partitions, whose run its levels check had not found), IR drop 1.66%, 0
+  router markers, 0 DRC markers. Its rows are in ``runs/signoff_eco.csv``.
+  The ECO is so signed off at both levels with the outline and pins of the
+  frozen partition.
 
 Run m11: ``make signoff`` from a clean clone of ``a87170d``
 -----------------------------------------------------------
@@ -122,3 +137,13 @@ CI ci13
 ``.ci/run`` from a clean clone of ``a87170d`` with an empty HOME, beside
 m11's partition sign-off and the ECO top's: ``ci: 14 passed, 0 failed``,
 1,066 s.
+
+Repeated code
+-------------
+
+``duplicates`` finds two places that ``scripts/route_repair.tcl`` shares
+with older scripts: its router arguments (6 lines, as in
+``scripts/route_changed.tcl``) and its fill and result (as in
+``scripts/splice_fill.tcl``). Both older scripts are inputs of the fix
+stamps at both levels, so moving the lines into a shared file would redo
+the partition's fix stage and everything after it. They are left repeated.

@@ -21,7 +21,7 @@ precoder_top,exceptions,16
 precoder_top,hold_slack_ns,0.008121
 precoder_top,max_delays_ns,1.25
 precoder_top,period_ns,1.25
-precoder_top,power_mw,3.78144
+precoder_top,power_mw,394.184
 precoder_top,setup_slack_ns,0.058697
 precoder_top,synth_cells,28287
 precoder_top,timed_endpoints,29086
