@@ -87,14 +87,13 @@ State of the hand-off:
   and the flat timing of m11, 17 files in all with their sizes and
   checksums in the ``MANIFEST``. Its flat timing passes in all four
   mode-corner pairs.
-* The ECO design has no hand-off yet. Its partition is signed off (run
-  e11s, ``SIGNOFF PASS precoder_partition_eco``, 28 checks: setup +25.9 ps,
-  hold +2.9 ps, 0 router markers, DRC and LVS clean, power 48.80 mW, IR
-  0.435%), and its views are written (``make eco-views``) with an abstract
-  equal to the frozen one, so the outline and pins below hold for both
-  designs. The top on the ECO partition (``make eco-top``), its sign-off and
-  its flat timing have not run to the end, so ``build/handoff/eco`` cannot
-  be collected.
+* ``make handoff-eco HANDOFF_BUILD=0`` has collected the ECO design in
+  eco4's clone: the ECO partition (``SIGNOFF PASS`` under the ECO's
+  configuration, e11s, and under the partition's own, eco4) with its views,
+  whose abstract equals the frozen one, so the outline and pins below hold
+  for both designs; the top on it (``SIGNOFF PASS``, eco4t: setup +58.7 ps,
+  hold +8.1 ps, 394.18 mW); and its flat timing, which passes in all four
+  mode-corner pairs (eco4f), 17 files in all.
 
 Outline and pins
 ----------------

@@ -796,3 +796,13 @@ changed the design are beside this file.
      - 
      - 0
      - 
+   * - eco4f
+     - ``make eco-flat`` on eco4t's top, then both hand-offs collected
+       (:doc:`r31_route_repair_m11`)
+     - flat timing of the ECO'd design passes; 17 files a design
+     - 0.0259
+     - 
+     - 0.0029
+     - 
+     - 
+     - 

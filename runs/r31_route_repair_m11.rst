@@ -102,6 +102,12 @@ ECO: ``eco4``, a clean clone of ``a888c94``
   router markers, 0 DRC markers. Its rows are in ``runs/signoff_eco.csv``.
   The ECO is so signed off at both levels with the outline and pins of the
   frozen partition.
+* eco4f, ``make eco-flat ECO_WORK=build/flow/partition_eco_m2`` on that top:
+  all four mode-corner pairs pass (func SS setup +25.86 ps, hold +16.46 ps;
+  func FF hold +2.85 ps; shift SS hold +24.45 ps, FF +2.85 ps). Then ``make
+  handoff-eco HANDOFF_BUILD=0 ECO_WORK=build/flow/partition_eco_m2``:
+  ``handoff eco: 17 files``. In m11's clone, ``make handoff-frozen
+  HANDOFF_BUILD=0``: ``handoff frozen: 17 files``.
 
 Run m11: ``make signoff`` from a clean clone of ``a87170d``
 -----------------------------------------------------------
