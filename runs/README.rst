@@ -806,3 +806,14 @@ changed the design are beside this file.
      - 
      - 
      - 
+   * - rel2
+     - ``signoff run --release`` at both levels on m11's databases
+       (:doc:`r31_route_repair_m11`)
+     - partition SIGNOFF PASS (29), top SIGNOFF PASS (30); release 1.0 not
+       made, since the clock check fails
+     - 0.0569
+     - 
+     - 0.0078
+     - 
+     - 0
+     - 

@@ -153,3 +153,22 @@ with older scripts: its router arguments (6 lines, as in
 ``scripts/splice_fill.tcl``). Both older scripts are inputs of the fix
 stamps at both levels, so moving the lines into a shared file would redo
 the partition's fix stage and everything after it. They are left repeated.
+
+Release bars on m11 (rel2)
+--------------------------
+
+``signoff run ... --release`` at each level in m11's clone at ``8c967b1``
+(m11's rows committed, the tree clean), on m11's databases:
+
+* Partition (``--out build/signoff/precoder_partition_release``):
+  ``SIGNOFF PASS precoder_partition: 29 passed; not applicable: frozen,
+  antenna, rebuilt, levels, faults``; ``PASS record 15 of 15 items
+  passed`` against the committed rows.
+* Top (``--out build/signoff/precoder_top_release``): ``SIGNOFF PASS
+  precoder_top: 30 passed; not applicable: frozen, antenna, rebuilt,
+  faults``; ``PASS record 16 of 16 items passed``.
+
+So the release bars of ``signoff`` pass at both levels. Release 1.0 is not
+made: the project's own clock check, whose limits are the specification's
+(insertion delay 595 ps and skew 100 ps at every flop and SRAM across both
+levels), fails on m11 and stands on the pending list.
