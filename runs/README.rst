@@ -817,3 +817,12 @@ changed the design are beside this file.
      - 
      - 0
      - 
+   * - ci14
+     - ``.ci/run`` from a clean clone of ``5ccae16``, empty HOME
+     - CI, 14 of 14 parts pass in 946 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

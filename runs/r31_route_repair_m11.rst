@@ -142,7 +142,8 @@ CI ci13
 
 ``.ci/run`` from a clean clone of ``a87170d`` with an empty HOME, beside
 m11's partition sign-off and the ECO top's: ``ci: 14 passed, 0 failed``,
-1,066 s.
+1,066 s. ci14, the same from a clean clone of ``5ccae16`` (the records of
+this file), alone on the machine: ``ci: 14 passed, 0 failed``, 946 s.
 
 Repeated code
 -------------
