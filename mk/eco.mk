@@ -81,8 +81,17 @@ override ECO_WORK := $(abspath $(ECO_WORK))
 override ECO_FROZEN_WORK := $(abspath $(ECO_FROZEN_WORK))
 ECO_RESULTS = $(ECO_WORK)/results/asap7/precoder_partition/base
 ECO_LOGS = $(ECO_WORK)/logs/asap7/precoder_partition/base
+# The ECO partition's views, laid out as the views target lays out PARTITION_VIEWS, and the ECO top: the
+# top's own flow on those views, in a work folder of its own.
+ECO_VIEWS ?= $(BUILD)/flow/views_eco
+ECO_TOP_WORK ?= $(BUILD)/flow/top_eco
+override ECO_VIEWS := $(abspath $(ECO_VIEWS))
+override ECO_TOP_WORK := $(abspath $(ECO_TOP_WORK))
+ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/precoder_top/base
+ECO_CHECKS ?= $(CHECKS)/eco
 ECO_STAGE_PATH := u_engine.u_projector.u_output_stage
-ECO_CORES ?= 4
+# Threads of the ECO's flow runs, pinned as CORES is: runs repeat exactly only at a fixed count.
+ECO_CORES ?= 8
 # Extra detailed_route arguments for the changed nets, such as -droute_end_iter 1.
 # With ECO_DETAILED_ROUTE = 0 the ECO stops at global routing, which suits a development copy only.
 ECO_ROUTE_ARGS ?=
@@ -100,6 +109,16 @@ ECO_CHECK = ECO_CHECK_ODB=$(ECO_RESULTS)/$(1).odb ECO_FROZEN_ODB=$(ECO_RESULTS)/
   $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/eco/layout/frozen_check.tcl RUN_LOG_NAME_STEM=7_eco_check_$(1)
 
 .PHONY: eco-layout eco-finish eco-pair eco-signoff
+
+# LAYOUT STAMP
+# The ECO's layout is redone when its patches, its scripts, its settings or the frozen partition's fix stage
+# change, whatever the files' dates, as the levels' own stages are. Only a layout that eco-layout built
+# whole carries the stamp: eco-finish and eco-pair, which repeat its tail by hand, take it away.
+ECO_LAYOUT_INPUTS := $(ECO_PATCHES) eco/layout/eco.tcl eco/layout/synth_stage.tcl eco/layout/frozen_check.tcl \
+  eco/layout/frozen_check_fault.tcl $(FIX_SCRIPTS) scripts/pair_route.tcl
+ECO_LAYOUT_STAMP := $(ECO_WORK)/stamps/layout-$(call hash,$(ECO_LAYOUT_INPUTS),$(notdir $(FIX_STAMP)) \
+  $(ECO_FROZEN_WORK) $(ECO_FROZEN_STAGE) $(ECO_STAGE_PATH) $(ECO_CORES) $(ECO_ROUTE_ARGS) $(ECO_DETAILED_ROUTE) \
+  $(ECO_RECHECK_ROUNDS) $(FIX_RECHECK))
 
 # Detailed routing of the changed nets alone, in a session that holds every other wire
 ECO_ROUTE = ROUTE_STEM=5_eco ROUTE_ARGS='$(ECO_ROUTE_ARGS)' \
@@ -159,9 +178,12 @@ $(if $(filter 0,$(ECO_DETAILED_ROUTE)),,$(foreach round,$(ECO_RECHECK_ROUNDS),$(
 $(ECO_TAIL)
 endef
 
-eco-layout: export ECO_SPLICE := $(ECO_SPLICE)
+$(ECO_LAYOUT_STAMP): export ECO_SPLICE := $(ECO_SPLICE)
 
-eco-layout: eco-patched
+eco-layout: $(ECO_LAYOUT_STAMP)
+
+$(ECO_LAYOUT_STAMP):
+	$(MAKE) --no-print-directory eco-patched
 	test -f $(ECO_FROZEN_RESULTS)/$(ECO_FROZEN_STAGE).odb -a -f $(ECO_FROZEN_RESULTS)/1_2_yosys.v \
 	  || { echo "FAIL no $(ECO_FROZEN_STAGE).odb with its 1_2_yosys.v in $(ECO_FROZEN_RESULTS)"; exit 1; }
 	rm -rf $(ECO_WORK)
@@ -190,11 +212,14 @@ eco-layout: eco-patched
 	  || { grep -h 'ERROR\|^Error' $(ECO_LOGS)/5_eco_finish.log; exit 1; }
 	grep -h '^Splice' $(ECO_LOGS)/5_eco_finish.log || true
 	$(ECO_FINISH)
+	mkdir -p $(dir $@) && touch $@
 
 eco-finish:
+	rm -f $(ECO_WORK)/stamps/layout-*
 	$(ECO_FINISH)
 
 eco-pair:
+	rm -f $(ECO_WORK)/stamps/layout-*
 	rm -f $(ECO_RESULTS)/done_recheck
 	$(ECO_PAIR)
 	$(ECO_TAIL)
@@ -221,17 +246,40 @@ eco-signoff: eco-src
 # with the ECO's timing views and GDS (mk/top.mk). Its sign-off and flat timing follow.
 .PHONY: eco-views eco-top eco-signoff-top eco-flat
 
+# The views follow the ECO's layout stamp. A layout without it (one finished by hand) gives views only
+# through ECO_VIEWS_ANY = 1, which writes them again at every call.
+ECO_VIEWS_STAMP := $(ECO_VIEWS)/stamp-$(call hash,scripts/partition_views.tcl constraints/precoder_partition_func.sdc,\
+  $(notdir $(ECO_LAYOUT_STAMP)))
+ECO_VIEWS_ANY ?= 0
+
+ifeq ($(ECO_VIEWS_ANY),1)
 eco-views:
 	test -f $(ECO_RESULTS)/6_final.odb || { echo "FAIL no ECO layout in $(ECO_RESULTS)"; exit 1; }
-	$(call write_views,$(ECO_RESULTS)/6_final,$(ECO_VIEWS))
-	cmp $(ECO_VIEWS)/precoder_partition.lef $(PARTITION_VIEWS)/precoder_partition.lef \
-	  || { echo "FAIL the ECO's abstract differs from the frozen partition's"; exit 1; }
+	$(ECO_WRITE_VIEWS)
+else
+eco-views: $(ECO_VIEWS_STAMP)
 
+$(ECO_VIEWS_STAMP): | $(ECO_LAYOUT_STAMP)
+	$(ECO_WRITE_VIEWS)
+	touch $@
+endif
+
+define ECO_WRITE_VIEWS
+$(call write_views,$(ECO_RESULTS)/6_final,$(ECO_VIEWS))
+cmp $(ECO_VIEWS)/precoder_partition.lef $(PARTITION_VIEWS)/precoder_partition.lef \
+  || { echo "FAIL the ECO's abstract differs from the frozen partition's"; exit 1; }
+endef
+
+# The ECO top stands when its work folder holds the final stamp that the top's own stages give with the
+# ECO's views (mk/top.mk, top-final-stamp). Otherwise it starts again from a copy of the frozen top, which
+# must be built already: two makes must not build the frozen top's stages side by side.
 eco-top:
 	test -f $(ECO_VIEWS)/precoder_partition_fast.lib || { echo "FAIL no ECO views in $(ECO_VIEWS); run make eco-views"; exit 1; }
-	test -d $(TOP_WORK)/stamps || { echo "FAIL no top in $(TOP_WORK); run make top"; exit 1; }
-	rm -rf $(ECO_TOP_WORK) && cp -a $(TOP_WORK) $(ECO_TOP_WORK)
-	$(MAKE) --no-print-directory -j1 top TOP_VIEWS=$(ECO_VIEWS) TOP_WORK=$(ECO_TOP_WORK)
+	test -f $(TOP_FINAL_STAMP) || { echo "FAIL no finished top in $(TOP_WORK); run make top"; exit 1; }
+	stamp=$$($(MAKE) --no-print-directory -s top-final-stamp TOP_VIEWS=$(ECO_VIEWS) TOP_WORK=$(ECO_TOP_WORK)); \
+	if test -f "$$stamp"; then echo "ECO top: $$(basename $$stamp) stands in $(ECO_TOP_WORK)"; else \
+	  rm -rf $(ECO_TOP_WORK) && cp -a $(TOP_WORK) $(ECO_TOP_WORK) && \
+	  $(MAKE) --no-print-directory -j1 top TOP_VIEWS=$(ECO_VIEWS) TOP_WORK=$(ECO_TOP_WORK); fi
 
 # THE ECO'D DESIGN UNDER THE LEVELS' OWN CONFIGURATIONS
 # The top's levels check takes a partition only from a run of the partition's own configuration that

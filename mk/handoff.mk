@@ -9,15 +9,8 @@ $(error HANDOFF_BUILD is '$(HANDOFF_BUILD)', not 0 or 1)
 endif
 
 # ECO INPUTS
-# eco-layout (mk/eco.mk) leaves the ECO partition's flow in ECO_WORK, laid out as PARTITION_WORK, and
-# its views in ECO_VIEWS, laid out as the views target lays out PARTITION_VIEWS. The ECO top is the
-# top's own flow on those views.
-ECO_WORK ?= $(BUILD)/flow/partition_eco
-ECO_VIEWS ?= $(BUILD)/flow/views_eco
-ECO_TOP_WORK ?= $(BUILD)/flow/top_eco
-ECO_CHECKS ?= $(CHECKS)/eco
-ECO_RESULTS = $(ECO_WORK)/results/asap7/precoder_partition/base
-ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/precoder_top/base
+# eco-layout (mk/eco.mk) leaves the ECO partition's flow in ECO_WORK, laid out as PARTITION_WORK, its
+# views in ECO_VIEWS and the ECO top in ECO_TOP_WORK.
 
 # FILES OF ONE DESIGN
 # $(call handoff_files,partition results,partition views,top results,flat timing folder)

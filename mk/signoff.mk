@@ -1,31 +1,34 @@
 # MAKE SIGNOFF
-# Both levels from their sources to GDS, signoff at each level, then the project's own scripts.
-# Each stage is a make of its own, so that each reads the stamps the stage before it left.
+# Both levels from their sources to GDS, signoff at each level, then the project's own scripts, and the
+# partition ECO (mk/eco.mk) at both levels. Each stage is a make of its own, so that each reads the stamps
+# the stage before it left.
 SIGNOFF_DIR := build/signoff
 PARTITION_VARS := -D work=$(PARTITION_RESULTS)
 TOP_VARS := -D work=$(TOP_RESULTS) -D views=$(PARTITION_VIEWS)
 
 .PHONY: signoff signoff-partition signoff-top signoff-levels
 
-# The partition's signoff runs beside the top's flow, and the top's signoff beside the scripts that read
-# only the flow's results. The top's signoff waits for the partition's, since its power, ir and levels
-# checks read the partition's report: in run m9 the top's last rounds ended before the partition's
-# signoff, and those three checks found no report. The flow's own makes run one job at a time (-j1), since
-# its stage targets must not run side by side. The cell check reads both signoff reports, so it comes last.
+# The partition's signoff and the ECO's layout run beside the top's flow, and the top's signoff beside the
+# scripts that read only the flow's results and the ECO top. The top's signoff waits for the partition's,
+# since its power, ir and levels checks read the partition's report: in run m9 the top's last rounds ended
+# before the partition's signoff, and those three checks found no report. The ECO top starts from a copy of
+# the finished frozen top, so it waits for that too. The flow's own makes run one job at a time (-j1), since
+# its stage targets must not run side by side. The cell check reads both signoff reports, so it comes
+# after them.
 SIGNOFF_PARTITION_JOBS ?= 3
 SIGNOFF_TOP_JOBS ?= 8
 
-.PHONY: signoff-top-flow signoff-scripts
+.PHONY: signoff-top-flow signoff-scripts signoff-eco signoff-eco-partition signoff-eco-top
 
 signoff:
 	$(MAKE) --no-print-directory -j1 partition
 	$(MAKE) --no-print-directory -j1 views
 	status=0; \
-	$(MAKE) --no-print-directory -k -j2 signoff-partition signoff-top-flow || status=1; \
+	$(MAKE) --no-print-directory -k -j3 signoff-partition signoff-top-flow signoff-eco-partition || status=1; \
 	if test -f $(TOP_FINAL_STAMP); then \
-	  $(MAKE) --no-print-directory -k -j2 signoff-top signoff-scripts || status=1; \
+	  $(MAKE) --no-print-directory -k -j3 signoff-top signoff-scripts signoff-eco-top || status=1; \
 	  $(MAKE) --no-print-directory -j1 cell-check || status=1; \
-	else echo "FAIL the top's flow did not finish, so neither its signoff nor the scripts ran"; status=1; fi; \
+	else echo "FAIL the top's flow did not finish, so neither its signoff, the scripts nor the ECO top ran"; status=1; fi; \
 	exit $$status
 
 signoff-top-flow:
@@ -33,6 +36,31 @@ signoff-top-flow:
 
 signoff-scripts:
 	$(MAKE) --no-print-directory -j1 -k flat-timing clock-check sims
+
+# THE ECO IN MAKE SIGNOFF
+# The ECO's layout and its sign-offs under the ECO's configuration and the partition's own, then its
+# views, the top on them, that top's sign-off and flat timing. Each step is tried after a failed one, as
+# far as its inputs stand. make signoff-eco runs both parts on a finished frozen design.
+signoff-eco-partition:
+	$(MAKE) --no-print-directory -j1 eco-layout
+	status=0; \
+	$(MAKE) --no-print-directory -j1 eco-signoff || status=1; \
+	$(MAKE) --no-print-directory -j1 eco-signoff-partition || status=1; \
+	exit $$status
+
+signoff-eco-top:
+	$(MAKE) --no-print-directory -j1 eco-views
+	$(MAKE) --no-print-directory -j1 eco-top
+	status=0; \
+	$(MAKE) --no-print-directory -j1 eco-signoff-top || status=1; \
+	$(MAKE) --no-print-directory -j1 eco-flat || status=1; \
+	exit $$status
+
+signoff-eco:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-eco-partition || status=1; \
+	$(MAKE) --no-print-directory signoff-eco-top || status=1; \
+	exit $$status
 
 signoff-levels: signoff-partition signoff-top
 

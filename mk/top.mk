@@ -127,6 +127,11 @@ $(TOP_PLACE_STAMP): | $(TOP_SYNTH_STAMP)
 
 top: $(TOP_FINAL_STAMP)
 
+# The final stamp's path, for the ECO top (mk/eco.mk), which asks with its own views and work folder
+.PHONY: top-final-stamp
+top-final-stamp:
+	@echo $(TOP_FINAL_STAMP)
+
 $(TOP_CTS_STAMP): | $(TOP_PLACE_STAMP)
 	$(TOP_FLOW) do-cts
 	touch $@
