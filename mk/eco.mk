@@ -117,7 +117,7 @@ ECO_CHECK = ECO_CHECK_ODB=$(ECO_RESULTS)/$(1).odb ECO_FROZEN_ODB=$(ECO_RESULTS)/
 ECO_LAYOUT_INPUTS := $(ECO_PATCHES) eco/layout/eco.tcl eco/layout/synth_stage.tcl eco/layout/frozen_check.tcl \
   eco/layout/frozen_check_fault.tcl $(FIX_SCRIPTS) scripts/pair_route.tcl
 ECO_LAYOUT_STAMP := $(ECO_WORK)/stamps/layout-$(call hash,$(ECO_LAYOUT_INPUTS),$(notdir $(FIX_STAMP)) \
-  $(ECO_FROZEN_WORK) $(ECO_FROZEN_STAGE) $(ECO_STAGE_PATH) $(ECO_CORES) $(ECO_ROUTE_ARGS) $(ECO_DETAILED_ROUTE) \
+  $(patsubst $(ROOT)/%,%,$(ECO_FROZEN_WORK)) $(ECO_FROZEN_STAGE) $(ECO_STAGE_PATH) $(ECO_CORES) $(ECO_ROUTE_ARGS) $(ECO_DETAILED_ROUTE) \
   $(ECO_RECHECK_ROUNDS) $(FIX_RECHECK))
 
 # Detailed routing of the changed nets alone, in a session that holds every other wire

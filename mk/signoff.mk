@@ -9,25 +9,28 @@ TOP_VARS := -D work=$(TOP_RESULTS) -D views=$(PARTITION_VIEWS)
 .PHONY: signoff signoff-partition signoff-top signoff-levels
 
 # The partition's signoff and the ECO's layout run beside the top's flow, and the top's signoff beside the
-# scripts that read only the flow's results and the ECO top. The top's signoff waits for the partition's,
-# since its power, ir and levels checks read the partition's report: in run m9 the top's last rounds ended
-# before the partition's signoff, and those three checks found no report. The ECO top starts from a copy of
-# the finished frozen top, so it waits for that too. The flow's own makes run one job at a time (-j1), since
-# its stage targets must not run side by side. The cell check reads both signoff reports, so it comes
-# after them.
+# scripts that read only the flow's results and beside the ECO's build. The top's signoff waits for the
+# partition's, since its power, ir and levels checks read the partition's report: in run m9 the top's last
+# rounds ended before the partition's signoff, and those three checks found no report. The ECO top starts
+# from a copy of the finished frozen top, so it waits for that top. The flow's own makes run one job at a
+# time (-j1), since its stage targets must not run side by side. The cell check reads both levels' signoff
+# reports, so it comes after them.
 SIGNOFF_PARTITION_JOBS ?= 3
 SIGNOFF_TOP_JOBS ?= 8
 
-.PHONY: signoff-top-flow signoff-scripts signoff-eco signoff-eco-partition signoff-eco-top
+.PHONY: signoff-top-flow signoff-scripts signoff-eco signoff-eco-top
 
 signoff:
 	$(MAKE) --no-print-directory -j1 partition
 	$(MAKE) --no-print-directory -j1 views
 	status=0; \
-	$(MAKE) --no-print-directory -k -j3 signoff-partition signoff-top-flow signoff-eco-partition || status=1; \
+	$(MAKE) --no-print-directory -k -j3 signoff-partition signoff-top-flow eco-layout || status=1; \
+	if test -f $(ECO_LAYOUT_STAMP); then eco=signoff-eco-build; \
+	else eco=; echo "FAIL the ECO's layout did not finish, so the ECO was not signed off"; status=1; fi; \
 	if test -f $(TOP_FINAL_STAMP); then \
-	  $(MAKE) --no-print-directory -k -j3 signoff-top signoff-scripts signoff-eco-top || status=1; \
+	  $(MAKE) --no-print-directory -k -j3 signoff-top signoff-scripts $$eco || status=1; \
 	  $(MAKE) --no-print-directory -j1 cell-check || status=1; \
+	  if test -n "$$eco"; then $(MAKE) --no-print-directory signoff-eco-top || status=1; fi; \
 	else echo "FAIL the top's flow did not finish, so neither its signoff, the scripts nor the ECO top ran"; status=1; fi; \
 	exit $$status
 
@@ -38,28 +41,36 @@ signoff-scripts:
 	$(MAKE) --no-print-directory -j1 -k flat-timing clock-check sims
 
 # THE ECO IN MAKE SIGNOFF
-# The ECO's layout and its sign-offs under the ECO's configuration and the partition's own, then its
-# views, the top on them, that top's sign-off and flat timing. Each step is tried after a failed one, as
-# far as its inputs stand. make signoff-eco runs both parts on a finished frozen design.
-signoff-eco-partition:
+# After its layout, the ECO's sign-offs under the ECO's configuration and the partition's own run beside
+# its views and the top on them (signoff-eco-build); the ECO top's sign-off reads the second's report, so
+# it follows both, with flat timing (signoff-eco-top). Each step is tried after a failed one, as far as
+# its inputs stand. make signoff-eco runs all of it on a finished frozen design.
+.PHONY: signoff-eco-build signoff-eco-layout-signoffs signoff-eco-layout-top
+
+signoff-eco:
 	$(MAKE) --no-print-directory -j1 eco-layout
+	status=0; \
+	$(MAKE) --no-print-directory signoff-eco-build || status=1; \
+	$(MAKE) --no-print-directory signoff-eco-top || status=1; \
+	exit $$status
+
+signoff-eco-build:
+	$(MAKE) --no-print-directory -k -j2 signoff-eco-layout-signoffs signoff-eco-layout-top
+
+signoff-eco-layout-signoffs:
 	status=0; \
 	$(MAKE) --no-print-directory -j1 eco-signoff || status=1; \
 	$(MAKE) --no-print-directory -j1 eco-signoff-partition || status=1; \
 	exit $$status
 
-signoff-eco-top:
+signoff-eco-layout-top:
 	$(MAKE) --no-print-directory -j1 eco-views
 	$(MAKE) --no-print-directory -j1 eco-top
+
+signoff-eco-top:
 	status=0; \
 	$(MAKE) --no-print-directory -j1 eco-signoff-top || status=1; \
 	$(MAKE) --no-print-directory -j1 eco-flat || status=1; \
-	exit $$status
-
-signoff-eco:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-eco-partition || status=1; \
-	$(MAKE) --no-print-directory signoff-eco-top || status=1; \
 	exit $$status
 
 signoff-levels: signoff-partition signoff-top
