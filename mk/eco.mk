@@ -97,7 +97,8 @@ ECO_CORES ?= 8
 ECO_ROUTE_ARGS ?=
 ECO_DETAILED_ROUTE ?= 1
 ECO_PARASITICS = $(if $(filter 0,$(ECO_DETAILED_ROUTE)),global_routing,$(ECO_RESULTS)/6_final.spef)
-ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PARTITION_CONFIG) \
+# One job at a time: the flow's report and GDS targets, called in one make, must not run side by side.
+ORFS_ECO = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(PARTITION_CONFIG) \
   WORK_HOME=$(ECO_WORK) LANES=$(LANES) NUM_CORES=$(ECO_CORES) DONT_USE_CELLS='$(DONT_USE)'
 # Held nets that the ECO routed again, over its new cells or at the recheck's markers, are listed by name in
 # the route hand-off's lists, and only these may change their wires. Frozen cells that the ECO grew in

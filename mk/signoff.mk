@@ -18,13 +18,13 @@ TOP_VARS := -D work=$(TOP_RESULTS) -D views=$(PARTITION_VIEWS)
 SIGNOFF_PARTITION_JOBS ?= 3
 SIGNOFF_TOP_JOBS ?= 8
 
-.PHONY: signoff-top-flow signoff-scripts signoff-eco signoff-eco-top
+.PHONY: signoff-top-flow signoff-eco-layout signoff-scripts signoff-eco signoff-eco-top
 
 signoff:
 	$(MAKE) --no-print-directory -j1 partition
 	$(MAKE) --no-print-directory -j1 views
 	status=0; \
-	$(MAKE) --no-print-directory -k -j3 signoff-partition signoff-top-flow eco-layout || status=1; \
+	$(MAKE) --no-print-directory -k -j3 signoff-partition signoff-top-flow signoff-eco-layout || status=1; \
 	if test -f $(ECO_LAYOUT_STAMP); then eco=signoff-eco-build; \
 	else eco=; echo "FAIL the ECO's layout did not finish, so the ECO was not signed off"; status=1; fi; \
 	if test -f $(TOP_FINAL_STAMP); then \
@@ -36,6 +36,12 @@ signoff:
 
 signoff-top-flow:
 	$(MAKE) --no-print-directory -j1 top
+
+# The ECO's layout calls the flow's report and GDS targets in one make, which must not run them side by
+# side: as a goal of the make above, at -j3, its GDS merge started before the report had written the
+# DEF (run e12).
+signoff-eco-layout:
+	$(MAKE) --no-print-directory -j1 eco-layout
 
 signoff-scripts:
 	$(MAKE) --no-print-directory -j1 -k flat-timing clock-check sims
