@@ -10,7 +10,8 @@ places it in the radio unit SoC. Ports, frames and registers are specified in
 partition's port budgets are derived in :doc:`budgets`.
 
 Both levels are ``SIGNOFF PASS`` in run m11, with the clock window across
-both levels still open (see `Sign-off state`_). The figures below come from
+both levels still open (see `Sign-off state`_), so release 1.0 is not signed
+off. The figures below come from
 run m1 (see the runs table), a ``make signoff`` from a clean clone of commit ``8d61c03``, unless a
 row names another run. m1 reused the routed partition database of run s6 and
 signed it off again, and built the top anew on the routed partition's views, so
@@ -197,7 +198,11 @@ the ``clk`` pin, inside the specification's 595 ps insertion delay and 100 ps
 skew. The routed design misses both by far. The die margin under the ``clk``
 pin has no rows, so the tree's root stands at the east end of the spine, about
 194 um below the pin (run m1), and the trunk and the partition's own tree add
-up to more than the 595 ps.
+up to more than the 595 ps. At the top's own registers the spread is wider
+than at the partitions': the 137 data registers of egress column 2 are clocked
+at 933 to 945 ps at SS and 16 of the 40 scan lockup latches at 689.5 ps,
+while the other spine registers lie at 736.7 to 884.9 ps (e12, a probe that
+listed every spine register's arrival with the clock check's own reading).
 The port budgets count from the mean clock arrival at the block's registers, so
 the SoC must balance the block's ``clk`` pin against the registers that drive
 and receive its streams at the mean arrival below.
@@ -211,34 +216,34 @@ and receive its streams at the mean arrival below.
      - FF
      - run
    * - ``clk`` at the partition clock pins
-     - 537 to 568 ps
-     - 392 to 421 ps
-     - ``make clock-check`` on m1
+     - 522 to 534 ps
+     - 380 to 390 ps
+     - ``make clock-check`` in e12 (m11's databases)
    * - ``clk`` at the partition flops, through the top
-     - 755 to 859 ps
-     - 529 to 614 ps
-     - ``make clock-check`` on m1
+     - 740 to 826 ps
+     - 517 to 584 ps
+     - ``make clock-check`` in e12
    * - ``clk`` at the partition SRAMs, through the top
-     - 802 to 851 ps
-     - 564 to 604 ps
-     - ``make clock-check`` on m1
+     - 788 to 817 ps
+     - 552 to 573 ps
+     - ``make clock-check`` in e12
    * - ``clk`` at the top's own flops
-     - 729 to 978 ps
-     - 487 to 666 ps
-     - ``make clock-check`` on m1
+     - 689.5 to 945.1 ps
+     - 464.1 to 639.2 ps
+     - ``make clock-check`` in e12
    * - insertion delay and skew, every sink of both levels (limits 595 ps and
        100 ps)
-     - 978 ps, skew 249 ps
-     - 666 ps, skew 180 ps
-     - ``make clock-check`` on m1
-   * - mean ``clk`` arrival at the top's registers
-     - 811 ps
-     - 543 ps
-     - sign-off of the top in m1
+     - 945.1 ps, skew 255.7 ps
+     - 639.2 ps, skew 175.1 ps
+     - ``make clock-check`` in e12
+   * - mean ``clk`` arrival at the top's port registers
+     - 777.2 ps
+     - 515.9 ps
+     - sign-off of the top in e12
    * - skew at the top's port registers (limit 62.5 ps)
-     - 78.5 ps
-     - 65.5 ps
-     - sign-off of the top in m1
+     - 54.7 ps
+     - 50.1 ps
+     - sign-off of the top in e12
    * - ``clk`` at the partition's registers behind its own pin, mean
      - 271 ps
      - 170 ps
@@ -556,9 +561,11 @@ LVS, levels and the rest pass. Flat timing across both levels passes as in
 the table above (m11 read the same figures as m9 and m7). The clock window
 across both levels is not met (689.5 to 945.1 ps, skew 255.7 ps at SS,
 against 595 and 100 ps; ``make clock-check``) and stands on the pending
-list, so release 1.0 has not been made. The chip team should budget the
-partitions' registers as clocked up to 945 ps after the top's clock pin at
-SS, and the spine's registers from 690 ps.
+list. Release 1.0 (commit ``8c967b1``) was made with that miss and is not
+signed off: each level is ``SIGNOFF PASS`` with ``signoff``'s release bars
+(rel2), and the design misses the specification's clock window. The chip team should budget the
+partitions' flops and SRAMs as clocked 740 to 826 ps after the top's clock
+pin at SS, and the spine's registers 689.5 to 945.1 ps.
 
 Both checks of the layout have limits of their own. DRC runs its deck on a
 sample of windows (69 of the partition's 342 and 632 of the top's 3,159), and

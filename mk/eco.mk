@@ -272,15 +272,27 @@ cmp $(ECO_VIEWS)/precoder_partition.lef $(PARTITION_VIEWS)/precoder_partition.le
 endef
 
 # The ECO top stands when its work folder holds the final stamp that the top's own stages give with the
-# ECO's views (mk/top.mk, top-final-stamp). Otherwise it starts again from a copy of the frozen top, which
-# must be built already: two makes must not build the frozen top's stages side by side.
+# ECO's views (mk/top.mk, top-final-stamp). Otherwise the top's own stages run on with those views: in
+# place, when the folder holds the frozen top's route stamp, since each stage after routing starts from the
+# result that the stage before it kept, so that an ECO top stopped part way resumes at its last stamp; and
+# else from a copy of the frozen top. That top must be built already: two makes must not build the frozen
+# top's stages side by side.
+# make runs a recipe line that calls $(MAKE) even under -n, so the line that may remove and copy the work
+# folder calls no make: a dry run of a single line that did both replaced run eco4t's ECO top with a copy
+# of the frozen top (run e13's record).
+ECO_TOP_FINAL := $(BUILD)/eco/top_final_stamp.txt
+
 eco-top:
 	test -f $(ECO_VIEWS)/precoder_partition_fast.lib || { echo "FAIL no ECO views in $(ECO_VIEWS); run make eco-views"; exit 1; }
 	test -f $(TOP_FINAL_STAMP) || { echo "FAIL no finished top in $(TOP_WORK); run make top"; exit 1; }
-	stamp=$$($(MAKE) --no-print-directory -s top-final-stamp TOP_VIEWS=$(ECO_VIEWS) TOP_WORK=$(ECO_TOP_WORK)); \
-	if test -f "$$stamp"; then echo "ECO top: $$(basename $$stamp) stands in $(ECO_TOP_WORK)"; else \
-	  rm -rf $(ECO_TOP_WORK) && cp -a $(TOP_WORK) $(ECO_TOP_WORK) && \
-	  $(MAKE) --no-print-directory -j1 top TOP_VIEWS=$(ECO_VIEWS) TOP_WORK=$(ECO_TOP_WORK); fi
+	mkdir -p $(dir $(ECO_TOP_FINAL)) && \
+	  $(MAKE) --no-print-directory -s top-final-stamp TOP_VIEWS=$(ECO_VIEWS) TOP_WORK=$(ECO_TOP_WORK) > $(ECO_TOP_FINAL)
+	stamp=$$(cat $(ECO_TOP_FINAL)); \
+	if test -f "$$stamp"; then echo "ECO top: $$(basename $$stamp) stands in $(ECO_TOP_WORK)"; \
+	elif test -f $(ECO_TOP_WORK)/stamps/$(notdir $(TOP_ROUTE_STAMP)); then \
+	  echo "ECO top: its stages go on in $(ECO_TOP_WORK) from the frozen top's $(notdir $(TOP_ROUTE_STAMP))"; \
+	else rm -rf $(ECO_TOP_WORK) && cp -a $(TOP_WORK) $(ECO_TOP_WORK); fi
+	test -f "$$(cat $(ECO_TOP_FINAL))" || $(MAKE) --no-print-directory -j1 top TOP_VIEWS=$(ECO_VIEWS) TOP_WORK=$(ECO_TOP_WORK)
 
 # THE ECO'D DESIGN UNDER THE LEVELS' OWN CONFIGURATIONS
 # The top's levels check takes a partition only from a run of the partition's own configuration that

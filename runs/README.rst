@@ -826,3 +826,24 @@ changed the design are beside this file.
      - 
      - 
      - 
+   * - ci15
+     - ``.ci/run`` from a clean clone of ``92eebfe``, empty HOME, beside e12
+     - CI, 14 of 14 parts pass in 1,098 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - e12
+     - ``make signoff`` from a clean clone of ``92eebfe``, the ECO in it
+       for the first time (:doc:`r32_make_signoff_eco_e12`)
+     - partition SIGNOFF PASS (28), top SIGNOFF PASS (29), scripts as m11,
+       clock check fails; the ECO's layout ended clean by its last check,
+       then failed at its GDS (report and GDS side by side at -j3)
+     - 0.0569
+     - 
+     - 0.0078
+     - 
+     - 0
+     - 
