@@ -42,8 +42,8 @@ Started 02:46 beside nothing else. The frozen stages were all reused.
   recorded rows equal m11's.
 * ECO layout, from nothing, at 8 threads: ``ECO layout: 1627 cells removed,
   1931 cells added (58 by repair), 2277 nets rerouted with 21378 guides``,
-  as e10. Rounds: 28 markers on changed nets in round 2, 8, 7, 8, 1 (round
-  7) and 1 (round 8); the pair round: ``1 nets chosen by the check, 2 nets
+  as e10. Rounds: 115, 28, 8, 7, 6, 8, 1 and 1 markers on changed nets (e10
+  read 115, 30, 8, 7, 6, 8, 1 and 1); the pair round: ``1 nets chosen by the check, 2 nets
   at its markers in all``, ``Changed-net routing: 2 changed nets, 0
   unrouted, 0 violations``; ``Recheck 5_eco_last: 0 markers on changed nets
   in 14 boxes``. So make alone now gives a layout whose last check is clean.
@@ -114,10 +114,81 @@ marker in place.
 Run e13: ``make signoff-eco`` from a clean clone of ``5e6bcfb``
 ----------------------------------------------------------------
 
-Started 04:15 beside e12's top sign-off and scripts.
+Started 04:15 beside e12's top sign-off and scripts. Its layout was built
+again from nothing, at ``-j1``:
+
+* The same lines as e12 at every step, rounds and pair round included
+  (``Recheck 5_eco_last: 0 markers on changed nets in 14 boxes``), then the
+  report, GDS and frozen check: the stamp ``layout-ef6bf7978fc5e2d2`` was
+  written at 05:45. The ECO's layout is so built by make alone, in 1 hour
+  30 minutes at 8 threads, and repeats exactly.
+* Its views (``make eco-views``): the abstract equals the frozen
+  partition's (the target's ``cmp``). The three Liberty views and the
+  netlist equal byte for byte those of e11's layout (``views_eco_m2``),
+  whose last rounds had run by hand; the GDS and SPEF differ.
+* ``make eco-signoff`` (e13s): ``SIGNOFF PASS precoder_partition_eco: 28
+  passed; not applicable: lock, antenna, rebuilt, levels, faults, record``;
+  its 13 figures equal e11s's (setup +25.856 ps, hold +2.853 ps, power
+  48.80 mW, wire length 505,198 um).
+* ``make eco-top``: a fresh copy of the frozen top, whose stages then ran on
+  with the ECO's views. Fix stage: ``Routed database: 16 slew, 0
+  capacitance violations, setup 54.8 ps, hold -11.2 ps``; ``Fix stage: 389
+  cells added, 8 resized, 1159 nets to route``; rounds 183, 63, 32, 9, 4,
+  4, 8 and 5 markers on changed nets, the same figures as the fix stage of the
+  ECO top of run m7's session, on which eco4t's top was built.
 
 CI ci15
 -------
 
 ``.ci/run`` from a clean clone of ``92eebfe`` with an empty HOME, beside
 e12: ``ci: 14 passed, 0 failed``, 1,098 s.
+
+Probe: which stage lays the router's non-default spacing markers
+-----------------------------------------------------------------
+
+m11's top reads 423 markers in the router's own check that sign-off does
+not judge (``runs/r31_route_repair_m11.rst``). A probe script
+(``build/dbg/ndr``, not committed) read a kept result of each stage of the
+frozen top in the flow's environment, removed the fillers and ran the
+flow's ``detailed_route`` with nothing unrouted and ``-droute_end_iter 0``,
+so that its pass 0 only counts, at 4 threads beside e13. The top has 92
+nets with a non-default rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kept result
+     - markers
+     - kinds
+     - with a clock net
+     - with a rail
+     - layers
+   * - ``5_route.odb`` (route stage, fillers in)
+     - 246
+     - Metal Spacing
+     - 175
+     - 174
+     - M1 90, M2 156
+   * - ``5_fix_final.odb`` (fix stage and its rounds)
+     - 413
+     - Metal Spacing 404, Short 4, end-of-line keep-out 3, cut spacing 2
+     - 325
+     - 174
+     - M1 54, M2 158, M3 37, M4 146, M5 11, M6 5, V3 2
+   * - ``5_sink_final_fill.odb`` (post-fix stage)
+     - 425
+     - Metal Spacing 422, end-of-line keep-out 3
+     - 340
+     - 173
+     - M1 54, M2 159, M3 37, M4 156, M5 14, M6 5
+
+The route stage's last pass had counted 0 (``[INFO DRT-0199] Number of
+violations = 0`` in its log), so 246 markers come from reading the routed
+database into a new router session, between clock nets with the double
+spacing rule and the rails; the fix stage adds about 170 on M3 to M6,
+mostly between such clock nets and their neighbours, and its Shorts and
+cut spacing markers are gone after its later rounds. The nets named most
+are the roots of clock gates' trees, such as
+``clknet_0_u_egress.column[2].u_slice.main_clock`` (23 markers), the
+branch of the egress column whose registers are clocked last. Sign-off's
+routing and DRC pass on these wires. Not mended.
