@@ -851,8 +851,9 @@ changed the design are beside this file.
      - ``make signoff-eco`` from a clean clone of ``5e6bcfb``
        (:doc:`r32_make_signoff_eco_e12`)
      - ECO layout by make alone, last check clean; ECO partition SIGNOFF
-       PASS under the ECO's configuration (28), figures as e11s; ECO top's
-       fix stage done, stopped in its post-fix stage by the session's end
+       PASS under the ECO's configuration (28, figures as e11s) and the
+       partition's own (27, rows as eco4); ECO top's fix stage done,
+       stopped in its post-fix stage by the session's end
      - 0.0259
      - 
      - 0.0029

@@ -136,6 +136,17 @@ again from nothing, at ``-j1``:
   cells added, 8 resized, 1159 nets to route``; rounds 183, 63, 32, 9, 4,
   4, 8 and 5 markers on changed nets, the same figures as the fix stage of the
   ECO top of run m7's session, on which eco4t's top was built.
+* ``make eco-signoff-partition`` (e13p), the same layout under the
+  partition's own configuration in the patched copy: ``SIGNOFF PASS
+  precoder_partition: 27 passed; not applicable: lock, frozen, antenna,
+  rebuilt, levels, faults, record``; its rows in ``runs/signoff_eco.csv``
+  equal eco4's.
+* The ECO top's post-fix stage: setup recovery (``after hold repair: setup
+  59.6 ps, hold 8.1 ps``), clock trim ``nothing to trim``, and rounds 38,
+  14 and 4 markers on changed nets by 07:56, as eco4t's top read (38, 14, 4,
+  5, 1, 0). The session ended the run there, before its last stages, its
+  sign-off and its flat timing. The ECO top resumes at its last stamp with
+  the committed ``eco-top`` recipe (at least the fix stamp stands).
 
 CI ci15
 -------
