@@ -852,11 +852,20 @@ changed the design are beside this file.
        (:doc:`r32_make_signoff_eco_e12`)
      - ECO layout by make alone, last check clean; ECO partition SIGNOFF
        PASS under the ECO's configuration (28, figures as e11s) and the
-       partition's own (27, rows as eco4); ECO top's fix stage done,
-       stopped in its post-fix stage by the session's end
+       partition's own (27, rows as eco4); ECO top built to its final
+       stamp, its sign-off and flat timing stopped by the session's end
      - 0.0259
      - 
      - 0.0029
      - 
      - 0
+     - 
+   * - ci16
+     - ``.ci/run`` from a clean clone of ``23c728e``, empty HOME, beside e13
+     - CI, 14 of 14 parts pass in 1,018 s
+     - 
+     - 
+     - 
+     - 
+     - 
      - 

@@ -143,16 +143,23 @@ again from nothing, at ``-j1``:
   equal eco4's.
 * The ECO top's post-fix stage: setup recovery (``after hold repair: setup
   59.6 ps, hold 8.1 ps``), clock trim ``nothing to trim``, and rounds 38,
-  14 and 4 markers on changed nets by 07:56, as eco4t's top read (38, 14, 4,
-  5, 1, 0). The session ended the run there, before its last stages, its
-  sign-off and its flat timing. The ECO top resumes at its last stamp with
-  the committed ``eco-top`` recipe (at least the fix stamp stands).
+  14, 4, 5, 1 and 0 markers on changed nets, as eco4t's top read (38, 14,
+  4, 5, 1, 0); 4 clock-sink buffers. The last rounds and the route repair
+  had nothing to do, and the ECO top's final stamp (``repair-dd03035a...``)
+  was written by 08:20: the ECO top is so built by make alone from the
+  frozen top and the ECO's views.
+* Its sign-off (``make eco-signoff-top``) and flat timing (``make eco-flat``,
+  started beside it by hand at 08:22) were still running when the session
+  ended, so neither has a verdict for this layout. A later ``make
+  signoff-eco`` reuses every stamp and runs the sign-offs again.
 
 CI ci15
 -------
 
 ``.ci/run`` from a clean clone of ``92eebfe`` with an empty HOME, beside
 e12: ``ci: 14 passed, 0 failed``, 1,098 s.
+ci16, the same from a clean clone of ``23c728e`` beside e13's ECO top:
+``ci: 14 passed, 0 failed``, 1,018 s.
 
 Probe: which stage lays the router's non-default spacing markers
 -----------------------------------------------------------------
