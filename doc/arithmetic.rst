@@ -36,8 +36,8 @@ A snapshot ``s`` has 32 elements of 16-bit complex. For each upper-triangle
 pair ``i < j`` the term is ``conj(s_i) s_j``, each part shifted right by
 ``COV_SHIFT``, and is added to the shadow entry with 32-bit saturation of each
 part. The diagonal term is ``(re^2 + im^2) >> COV_SHIFT``, saturated at
-``2^31 - 1``. The first snapshot of a window writes the term without reading the
-old entry.
+``2^31 - 1``. The first snapshot of a window writes the term, saturated in the
+same way, without reading the old entry.
 
 Bank layout (both covariance SRAMs): pair number ``n`` counts the pairs ``(i, j)``
 with ``i < j`` in row-major order (``(0,1)`` is 0, ``(30,31)`` is 495). Pair

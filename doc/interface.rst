@@ -294,12 +294,14 @@ hold after ``rst_n``. ``presetn`` alone does not change them.
      - 0x50524301
      - fixed value
 
-The write data of ``ERR_*_FRAMES`` is ignored, so writing 0 clears the counter
-as well as writing 1 does. Busy in ``PART_STATUS[n]`` is set while the
-partition's engine has a command, a run waits for the engine, a complete weight
-frame waits for projection or a complete snapshot waits to be accumulated. It
-is registered and follows those conditions by one cycle. Frames that are
-projected and waiting to leave do not set it.
+A value outside the range that acts reads back as written. The write data of
+``ERR_*_FRAMES`` is ignored, so writing 0 clears the counter as well as writing
+1 does. Busy in ``PART_STATUS[n]`` is set while the partition's engine has a
+command, a run waits for the engine, a complete weight frame waits for
+projection or a complete snapshot waits to be accumulated. It is registered and
+follows those conditions by one cycle. Frames that are projected and waiting to
+leave do not set it. A snapshot that is still on the input link does not set
+it, so busy can be clear for about 8 cycles between two snapshots.
 
 The configuration registers (``COV_SHIFT``, ``LANCZOS_STEPS``,
 ``BREAKDOWN_LEVEL``, ``NULL_LEVEL``) reach the partitions as static signals.
@@ -318,14 +320,14 @@ from the case under `Known weaknesses`_. Accesses are carried out in the order
 in which they are issued, since APB allows one at a time.
 
 While the core is in reset, an access completes with ``apb_pslverr`` high,
-``apb_prdata`` 0 and no effect. The core counts as in reset from the third
-``pclk`` edge after the fall of ``rst_n`` to the fourth ``pclk`` edge after its
-rise, because both changes reach the APB side through a synchronizer. An access
-that completes within 3 ``pclk`` cycles of the fall may complete normally, and
-the reset then clears what it wrote. An access whose setup phase starts in the
-first ``pclk`` cycle after ``rst_n`` rises completes with ``apb_pslverr`` high,
-and one that starts 8 or more ``pclk`` cycles after the rise completes
-normally. Between those two, either outcome may be seen.
+``apb_prdata`` 0 and no effect. An access that completes on one of the first
+four ``pclk`` edges after the fall of ``rst_n`` may complete normally, and the
+reset then clears what it wrote. One that completes later, up to the fourth
+``pclk`` edge after the rise, completes with ``apb_pslverr`` high, because both
+changes reach the APB side through a synchronizer. An access whose setup phase
+starts in the first ``pclk`` cycle after ``rst_n`` rises completes with
+``apb_pslverr`` high, and one that starts 8 or more ``pclk`` cycles after the
+rise completes normally. Between those two, either outcome may be seen.
 
 Where requests meet
 -------------------
@@ -423,7 +425,9 @@ which the APB side sees only to within the access.
      - ``prc_apb_slave``: ``error``, ``core_rst_n``, ``link_up``
      - ``reset_core``; top unit, *core reset in mid-traffic*
    * - access while ``presetn`` is low
-     - ``apb_pready`` stays low and the access is abandoned (see `Resets`_)
+     - ``apb_pready`` can still rise on the first two ``pclk`` edges after
+       ``presetn`` falls and is low from the third. The access is abandoned
+       (see `Resets`_)
      - ``prc_apb_slave``: ``rst_n``; ``prc_registers``: ``end_rst_n``
      - ``reset_apb``, ``reset_min``
 
@@ -501,8 +505,9 @@ which the APB side sees only to within the access.
        takes them)
    * - a third weight frame of one PRG
      - it waits at the head of its partition's input link until the oldest
-       frame of the PRG has left the partition (`Weight frames`_), and takes
-       its first beat in the cycle after. The weight port stops after the few
+       frame of the PRG has left the partition (`Weight frames`_), and then
+       takes its first beat in the first cycle in which neither the engine nor
+       the egress uses its weight bank. The weight port stops after the few
        beats that the registers between it and the partition hold. Snapshots
        and window ends for that partition that arrive behind the frame wait
        too, so the snapshot spine fills and ``s_axis_snp_tready`` goes low as
@@ -530,8 +535,9 @@ which the APB side sees only to within the access.
      - ``backpressure``
    * - engine, egress and ingress on one weight bank in one cycle
      - the engine goes first, then the egress, then the ingress. The others
-       wait a cycle and no access is lost, and the engine's read data is held
-       when the egress reads the same bank right after it. A frame's slot is
+       wait while a user ahead of them holds the bank, and no access is lost.
+       The engine's read data is held when the egress reads the same bank
+       right after it. A frame's slot is
        written only while it is free and read out only after its projection,
        so two users never meet on one word.
      - ``precoder_partition``: ``engine_hit_0``, ``egress_hit_0``,
@@ -623,6 +629,8 @@ Partition ports
 
 ``precoder_partition`` is hardened once and placed eight times. It runs on
 ``clk`` alone and gets a registered ``rst_n``, synchronous and active low.
+``rst_n`` is held low for at least 48 ``clk`` cycles. ``in_ready`` is low from
+the fourth ``clk`` edge after ``rst_n`` falls to the fourth after it rises.
 
 .. list-table::
    :header-rows: 1
@@ -667,7 +675,10 @@ Partition ports
 
 A window end reaches the partition in band, as a one-beat frame on the input
 link with ``in_kind`` = 1, ``in_last`` = 1 and ``in_user[7]`` = 1. A snapshot
-beat has ``in_user[7]`` = 0. Every partition gets every window end.
+beat has ``in_user[7]`` = 0. Every partition gets every window end. The
+partition reads ``in_user`` on the first beat of a frame only: bit 7 when
+``in_kind`` is 1, and for a weight frame the whole byte, which it returns as
+``out_user``.
 
 The input link carries whole frames of one kind, at one beat per cycle at
 most. The spine moves a beat onto the link in every cycle in which it holds one
@@ -676,7 +687,8 @@ high while its input queue is not full, and the queue accepts a beat in every
 such cycle. An idle partition, with no frame, snapshot or run in progress,
 empties the queue as fast as it fills and takes a whole frame in as many cycles
 as the frame has beats. A partition whose queue is full may hold ``in_ready``
-low at any beat. ``in_drop`` comes only with ``in_last``.
+low at any beat. ``in_drop`` comes only with ``in_last``. A frame with
+``in_drop`` has at most 8L beats, L from its first beat, or 8 for a snapshot.
 ``out_last`` marks the last beat of each projected frame, and ``out_user`` is
 the frame's ``tuser``. The partition sends its frames in the order in which
 their last beats arrived, and keeps ``out_valid`` high and the beat steady
