@@ -869,3 +869,12 @@ changed the design are beside this file.
      - 
      - 
      - 
+   * - ci17
+     - ``.ci/run`` from a clean clone of ``504272a``, empty HOME, alone
+     - CI, 14 of 14 parts pass in 807 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
